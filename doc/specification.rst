@@ -1,0 +1,330 @@
+Faial-DET specification
+=======================
+
+Faial-DET stores the equalized samples of arriving disk sectors, runs soft
+detection passes over them with a pool of max-log-MAP detectors, exchanges
+LLRs with the LDPC decoder until the decoder converges or a pass limit is
+reached, and streams the hard decisions out. It sits between the analog front
+end and the decoder of the read channel, and is implemented flat in ASAP7 as
+the single level ``faial_det``. The ports and registers are described in
+*Faial-DET interface*.
+
+Sector format
+-------------
+
+A sector holds ``L`` windows of 36 channel bits, one 6-bit sample each. ``L``
+is ``SECTOR_LEN`` (1024 for a 4 KB sector of 36,864 bits). A window is six
+sample words and four LLR words, and carries 32 user bits, so the decoder
+returns one 32-bit decision word per window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 4 KB sector
+   * - samples and LLRs
+     - 36,864
+   * - sample words, six samples each
+     - 6,144
+   * - LLR words, nine LLRs each
+     - 4,096
+   * - decision words
+     - 1,024
+   * - arrival at 1.5 Gsamples/s
+     - 24.58 us, 20,890 clk_det cycles
+
+Sample ``n`` of a sector is sample ``n mod 6`` of sample word ``n / 6``, in
+bits ``6k+5..6k``. LLR ``n`` is LLR ``n mod 9`` of LLR word ``n / 9``, in bits
+``4k+3..4k``. Bits 38..36 of every SRAM word are written 0.
+
+Memories
+--------
+
+All 17 SRAMs are ``fakeram7_2048x39`` behind the wrapper ``sram_2048x39``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - use
+     - address of word ``w``
+   * - ``S0`` to ``S8``
+     - samples, slot ``s`` owns ``S3s`` to ``S3s+2``
+     - bank ``3s + w/2048``, row ``w mod 2048``
+   * - ``L0`` to ``L5``
+     - LLRs, slot ``s`` owns ``L2s`` and ``L2s+1``
+     - bank ``2s + w/2048``, row ``w mod 2048``
+   * - ``H0``, ``H1``
+     - decisions, four regions of 1,024 words
+     - word ``v`` of region ``h``: bank ``v mod 2``, row ``512h + v/2``
+
+Inside the block a master addresses a kind of bank with one flat address,
+the bank number above the row: 15 bits for samples (``{bank[3:0], row}``), 14
+for LLRs and 12 for decisions.
+
+Detector arithmetic
+-------------------
+
+The detector is an 8-state max-log-MAP detector, computed in the cost domain
+(costs are negative log-likelihoods, smaller is better). Every quantity below
+is an integer, and the RTL and the reference model agree on every bit.
+
+Target
+~~~~~~
+
+Channel bits are ``b`` in {0, 1} with the symbol ``x = 2b - 1``. The state
+before step ``k`` is ``s = 4 b[k-1] + 2 b[k-2] + b[k-3]``. The branch from
+state ``s`` with input ``b[k]`` has the index ``j = 8 b[k] + s`` and leads to
+state ``s' = 4 b[k] + (s >> 1)``. Its noiseless value is
+
+``y[j] = sat6(t0 x[k] + t1 x[k-1] + t2 x[k-2] + t3 x[k-3])``
+
+where ``t0`` to ``t3`` are the sector's taps and ``sat6`` clamps to -32..31.
+The 16 values are computed once per job from the slot's copy of the taps.
+
+Branch cost
+~~~~~~~~~~~
+
+For a sample ``r`` (-32..31) and an a-priori LLR ``a`` (-8..7, 0 where no
+a-priori is used):
+
+* ``d = r - y[j]``, ``-63 <= d <= 63``
+* ``m = (d * d) >> 5``, 0 to 124
+* ``p = a << A`` when ``b[k] = 0`` and ``a > 0``; ``p = (-a) << A`` when
+  ``b[k] = 1`` and ``a < 0``; otherwise 0
+* ``g[j] = m + p``, at most 188
+
+A positive LLR favours ``b = 1``. ``A`` is the a-priori shift of
+``LLR_SCALE``.
+
+State metrics
+~~~~~~~~~~~~~
+
+State metrics are 12-bit unsigned numbers taken modulo 4096. Two metrics are
+compared by the sign of their 12-bit difference: ``u`` is smaller than ``v``
+when bit 11 of ``(u - v) mod 4096`` is set. With costs of at most 188 and a
+trellis of memory 3, metrics of one step lie within 564 of each other, and
+the sums compared by the LLR unit within 1,316, so this order is exact.
+
+Forward: ``alpha[k+1][s'] = min(alpha[k][s0] + g[j0], alpha[k][s1] + g[j1])``
+over the two branches into ``s'``, from ``s0 = 2(s' & 3)`` and
+``s1 = 2(s' & 3) + 1``. Backward:
+``beta[k][s] = min(g[s] + beta[k+1][s >> 1], g[8 + s] + beta[k+1][4 + (s >> 1)])``.
+Ties take either branch, since only the value is kept. A run that starts
+"from equal metrics" starts with every metric 0.
+
+LLR
+~~~
+
+At step ``k`` each of the 16 branches has the total
+``c[j] = alpha[k][j & 7] + g[j] + beta[k+1][s'(j)]`` (mod 4096). With ``c0``
+the smallest total over ``j < 8`` and ``c1`` over ``j >= 8``, the
+full LLR is ``lam = c0 - c1`` as a 12-bit two's complement number (positive
+favours 1). The extrinsic value is ``e = lam - (a << A)`` in 13 bits, then
+``e >>> E`` (arithmetic shift by the extrinsic shift of ``LLR_SCALE``),
+clamped to -8..7. That 4-bit value is written to the LLR banks in place of
+``a``.
+
+Windows and segments
+~~~~~~~~~~~~~~~~~~~~
+
+A pass over a sector of ``L`` windows is cut into segments of ``G`` windows
+(``G`` is ``SEGMENT_LEN``; the last segment may be shorter). Each segment is a
+detector job over windows ``w0`` to ``w0+n-1``, and its result is defined as
+follows.
+
+* ``alpha`` at the start of window ``w0`` is all 0 when ``w0 = 0``. Otherwise
+  it is the forward recursion over window ``w0-1`` (the warm-up) from equal
+  metrics, with ``a = 0``.
+* ``beta`` at the end of window ``w`` is all 0 when ``w`` is the last window
+  of the sector. Otherwise it is the backward recursion over window ``w+1``
+  (the acquisition) from equal metrics at its end. Within the segment that
+  recursion uses the a-priori LLRs of window ``w+1``; for the segment's last
+  window, where ``w+1`` belongs to the next segment, it uses ``a = 0``.
+* Inside a window, ``alpha`` runs forward from its start value and ``beta``
+  backward from its end value, and every LLR of the window is computed with
+  the a-priori LLRs of that window.
+
+So the warm-up window and the window after the segment use ``a = 0``, and the
+LLRs of a segment depend neither on the detector that runs it nor on when it
+runs. On the first pass ``a = 0`` everywhere and the a-priori words are not
+read.
+
+Detector schedule
+~~~~~~~~~~~~~~~~~
+
+Each detector has three add-compare-select units working on three windows in
+a period of 36 cycles, one step each per cycle. In period ``p`` of a job the
+forward unit runs over window ``w0+p`` and stores ``alpha`` in a 36-entry
+buffer, the acquisition unit runs backward over window ``w0+p+1`` and leaves
+the ``beta`` at the end of window ``w0+p``, and the backward unit runs over
+window ``w0+p-1`` from the ``beta`` found in period ``p-1``, reads the stored
+``alpha`` in reverse and feeds the LLR unit. The alpha buffer alternates its
+address direction from window to window, so one buffer serves writer and
+reader. A job of ``n`` windows takes ``n+1`` periods, and a job with a
+warm-up takes one more period at its start, which overlaps the last period
+of the detector's previous job. Each unit keeps its own job's taps, targets
+and scaling, so two jobs with different settings can overlap.
+
+The sample and a-priori buffers hold four windows; window ``w0+p+2`` is
+fetched in period ``p``. A detector stalls as a whole when a window it needs
+has not been fetched, and never asks for a sample word beyond the slot's
+stored count. It collects the LLRs of each window, which leave the backward
+unit in reverse order, into four words and writes them to the LLR bank.
+
+Banks and crossbar
+------------------
+
+Each master holds one request register for each kind of bank it uses. A
+request fans out to the banks of that kind, and the addressed bank's arbiter
+grants it in the same cycle, so a master can issue every cycle. The granted
+request is loaded into the SRAM input register, the SRAM is accessed in the
+next cycle, its output is registered at the bank, and the return path takes
+one more cycle. Read data therefore reaches the master's return register four
+clock edges after the request register was loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - masters, highest priority first
+   * - sample
+     - ingress writer, detectors round robin
+   * - LLR
+     - decoder write-back, detectors round robin, decoder read
+   * - decision
+     - decoder decisions, retire read
+
+Sector manager
+--------------
+
+Slots and passes
+~~~~~~~~~~~~~~~~
+
+A slot is free, filling, waiting for detection, detecting, waiting for
+decoding or decoding. A sector's configuration (both lengths, the taps, the
+LLR scaling and ``PASS_LIMIT``) is copied into its slot at the start.
+
+A free detector takes, in this order:
+
+1. the next segment of a first pass, oldest sector first, once the segment's
+   first two windows are stored (``6 min(w0+2, L)`` words) or the sector is
+   complete;
+2. the next segment of a later pass of the oldest sector that waits for
+   detection.
+
+A pass is complete when every one of its segments is. A decoder job is then
+queued for the sector. Decoder jobs are issued one at a time, in the order in
+which their passes completed. A sector takes a hard-decision region when its
+first decoder job is issued; with no region free the job waits. A job is
+complete when both ``dec_wr_last`` and ``dec_hd_last`` have arrived for its
+tag. The sector is then retired if the decoder converged or the pass count
+has reached its ``PASS_LIMIT``, and otherwise waits for its next pass.
+
+A region is freed when its sector's retire stream has ended, or its sector was
+dropped, and no job under its tag is outstanding.
+
+Eviction
+~~~~~~~~
+
+A sector start with no free slot evicts the oldest resident sector before its
+first word is written, and the slot is free at once. The evicted sector's
+detector jobs are aborted; a detector stops issuing requests at once, lets its
+outstanding reads return, and is then free. A queued decoder job is cancelled.
+A ``dec_rd`` stream under way is finished with zero LLRs that read no bank,
+and the job's returns are dropped. Where the decoder has taken the whole job,
+the sector keeps its region, the rest of that job's ``dec_hd`` is stored, its
+``dec_wr`` is dropped, and the sector retires after ``dec_hd_last``. The
+retired decisions are always those of one complete job.
+
+Retire queue
+~~~~~~~~~~~~
+
+The retire queue holds eight sectors, each with its header, region and
+length. A sector that must retire while the queue is full is dropped and
+counted, and its region is freed as above.
+
+Ingress
+-------
+
+The ingress stage captures ``smp_*`` in flip-flops on an ungated branch of
+``clk_smp``, packs three pairs into a 36-bit word, and writes the word into
+the sample FIFO with two more fields: the number of pairs in it (1 to 3) and
+a start mark. A start always begins a new word, and a partly filled word is
+written out first, padded with zero. The FIFO is 16 words deep with Gray
+pointers. The ingress writer in the clk_det domain reads it, asks the sector
+manager for a slot at each start mark, writes the words to the slot's sample
+banks at top priority, and closes the sector at ``6L`` words, at an early
+start, or when the synchronized ``rst_smp_n`` arrives. Words with no sector in
+progress are dropped and their pairs counted.
+
+The FIFO is reset as one unit: each fast reset is synchronized into the other
+domain, and both pointers are held while either reset is asserted.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+   * - ``clk_det``
+     - core PLL
+     - 1.176 ns
+     - 35 ps
+   * - ``clk_smp``
+     - front end, asynchronous
+     - 1.333 ns
+     - 40 ps
+   * - ``pclk``
+     - asynchronous
+     - 10 ns
+     - 100 ps
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - 100 ps
+
+Hold uncertainty is 8 ps for every clock.
+
+Every branch of a fast clock leaves its root through exactly one clock gate:
+one for each detector and one for the rest of ``clk_det``; one for the ingress
+stage and one for its input stage in ``clk_smp``. Each gate's enable comes
+straight from a flip-flop beside it. The flip-flop takes the branch's own
+enable in function, is forced to 1 while its domain's reset is asserted so
+that every register behind the gate sees reset edges, and takes the capture
+window in test mode. The gate's test enable is ``test_mode & scan_en``.
+
+The on-chip clock controller of each fast domain (``occ_det``, ``occ_smp``)
+selects ``scan_clk`` while ``test_mode`` and ``scan_en`` are both 1, and the
+functional clock otherwise, through one clock multiplexer. Its selection
+logic lets ``test_mode = 0`` choose the functional clock without any edge on
+``scan_clk`` and whatever the power-up state. When ``scan_en`` falls in test
+mode, a synchronizer and a small counter on the functional clock open the
+capture window for exactly two functional cycles, and the gates stay closed
+until ``scan_en`` rises again. The pclk domain runs on ``scan_clk`` whenever
+``test_mode`` is 1, through a plain multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - clocks
+   * - func
+     - 0, 0
+     - clk_det, clk_smp, pclk
+   * - shift
+     - 1, 1
+     - scan_clk on every flip-flop
+   * - capture
+     - 1, 0
+     - two clk_det or clk_smp pulses from each controller, pclk domain on
+       scan_clk
+
+Each reset port is synchronized into its own domain by two flip-flops with an
+asynchronous clear; every other flip-flop is reset synchronously. In test mode
+the synchronizer is bypassed, so the tester controls the reset directly.

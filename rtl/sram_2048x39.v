@@ -1,0 +1,9 @@
+// SRAM wrapper
+module sram_2048x39 (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [10:0] addr,
+    input  wire [38:0] wdata,
+    output wire [38:0] rdata
+);
