@@ -208,7 +208,10 @@ Word ``v`` of ``dec_hd`` holds the decisions of user bits ``32v`` to
 ``32v+31``, bit ``j`` for user bit ``32v+j``.
 
 The decoder may hold several jobs with different tags. A tag is never reused
-by the block until both return streams of its previous job have ended.
+by the block until both return streams of its previous job have ended. A
+sector takes the lowest-numbered free tag when its first job is issued and
+keeps it until it retires, so the tag values that a decoder sees depend on
+the history of the block and must not be assumed.
 
 ``dec_wr_ready`` and ``dec_hd_ready`` are high whenever the clk_det domain is
 out of reset, so the decoder can return one word of each stream every cycle.
@@ -284,10 +287,14 @@ the evicted sector retires depends on its state:
      - at once, with the decisions of its last completed job, or header only
      - the rest of the stream is sent as zero LLRs, to ``dec_rd_last``; the
        job's returns are accepted and dropped
-   * - its job fully taken by the decoder, returns pending
+   * - its job fully taken by the decoder, ``dec_hd`` pending
      - after ``dec_hd_last`` of that job, with that job's decisions and
        converged bit
      - ``dec_hd`` words are stored, ``dec_wr`` words are dropped
+   * - its job's ``dec_hd`` complete, ``dec_wr`` pending
+     - at once, with that job's decisions and converged bit
+     - ``dec_wr`` words are dropped, and the tag stays in use until
+       ``dec_wr_last``
 
 The retire queue holds eight sectors. A sector that must retire while the
 queue is full is dropped without a retire stream and counted in
@@ -311,7 +318,7 @@ cycles of its own clock, with that clock running.
        ``dec_wr_ready`` and ``dec_hd_ready`` are low while it is asserted.
        A ``dec_rd`` or ``ret`` stream cut by the reset is never completed,
        and the decoder and retire receivers must drop their own state for
-       the block with this reset (see *Integration notes*). Sample pairs are
+       the block with this reset (see *Faial-DET integration notes*). Sample pairs are
        dropped until the next start.
    * - ``rst_smp_n``
      - clears the ingress stage and the sample FIFO. A sector in progress is
@@ -454,9 +461,10 @@ Concurrent requests
      - both are accepted
    * - ``dec_hd_last`` of a job and the eviction of its sector in one cycle
      - the sector retires with that job's decisions
-   * - a sector start and the completion of the oldest sector's job in one
-       cycle
-     - the eviction is decided on the state before the completion
+   * - a sector start and the completion of the oldest sector's job or pass
+       in one cycle
+     - the eviction is decided on the state before the completion, and the
+       completed pass is lost
    * - detectors asking one bank in one cycle
      - round robin among detectors; ingress before detectors on sample banks,
        decoder write-back before detectors before decoder reads on LLR banks,

@@ -222,7 +222,11 @@ tag. The sector is then retired if the decoder converged or the pass count
 has reached its ``PASS_LIMIT``, and otherwise waits for its next pass.
 
 A region is freed when its sector's retire stream has ended, or its sector was
-dropped, and no job under its tag is outstanding.
+dropped, and no job under its tag is outstanding. A new sector takes the
+lowest-numbered free slot, and a first decoder job the lowest-numbered free
+region. A job at the head of the decoder queue that waits for a region holds
+the jobs behind it. A retire entry counts against the queue of eight until
+its stream has ended.
 
 Eviction
 ~~~~~~~~
@@ -328,3 +332,98 @@ until ``scan_en`` rises again. The pclk domain runs on ``scan_clk`` whenever
 Each reset port is synchronized into its own domain by two flip-flops with an
 asynchronous clear; every other flip-flop is reset synchronously. In test mode
 the synchronizer is bypassed, so the tester controls the reset directly.
+
+Throughput
+----------
+
+Sectors arrive 20,890 clk_det cycles apart at 1.5 Gsamples/s. With three
+detectors and a pass of at most 37,083 detector cycles, the pool has
+``3 x 20,890 / 37,083 = 1.69`` passes of capacity per arriving sector. The
+sustained workload of the testbench reports two figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+   * - ``pool_passes_per_sector``
+     - ``BUSY_MAX`` times the measured clk_det cycles between sector starts,
+       divided by ``PASS_CYCLES_MAX``
+   * - ``completed_passes_per_sector``
+     - passes completed per retired sector over the steady part of the run,
+       from the ``passes`` field of the retire headers
+
+Only the first is bound by a goal. The second shows how much of the capacity
+ends in completed passes before sectors are evicted. The derivation of every
+figure above is in *Faial-DET budgets*.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, long side east to west, sized for 53% starting
+utilization of standard cells and SRAMs. The 17 SRAMs stand upright in one row
+flush with the north edge, ordered west to east ``S0`` to ``S8``, ``L0`` to
+``L5``, ``H0``, ``H1``. All pins of a ``fakeram7_2048x39`` lie on one long
+edge, so neighbours are placed back to back and mirrored (``MX`` and ``R180``)
+with their clock, address and control pins at the south end. Every pin edge
+faces one of nine vertical channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - SRAMs facing it
+   * - 0
+     - ``S0`` (west edge of the core)
+   * - 1 to 4
+     - ``S1``/``S2``, ``S3``/``S4``, ``S5``/``S6``, ``S7``/``S8``
+   * - 5 to 7
+     - ``L0``/``L1``, ``L2``/``L3``, ``L4``/``L5``
+   * - 8
+     - ``H0``/``H1``
+
+Each bank's registers are placed in the lower part of its channel, and the
+upper part is blocked for placement. The band below the row holds the logic
+in data-flow order from west to east: ingress and ``occ_smp`` at the west
+edge, the detectors in the middle with the sector manager below them, and the
+decoder port at the east edge. ``occ_det`` and the root clock gates are at the
+centre of the south edge where ``clk_det`` and ``scan_clk`` enter. The retire
+output registers are placed at the south end of channel 8, and their outputs
+run up the channel to the retire pins on the north edge, because registers at
+the top of the channel would be the farthest clock sinks of the block.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``smp_*``, ``clk_smp``, ``rst_smp_n``
+   * - east
+     - ``dec_*``
+   * - north, above channel 8
+     - ``ret_*``
+   * - south
+     - ``apb_*``, ``pclk``, ``rst_apb_n``, ``scan_*``, ``test_mode``, and at
+       the centre ``clk_det`` and ``rst_det_n``
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Clock tree and power
+--------------------
+
+The clk_det tree starts at ``occ_det``, passes the root gates, and runs as a
+trunk on M6 and M7 to the band and the channel mouths. SRAM clock pins are
+hung on the register tree. Insertion delay must stay within 350 ps at the
+slow corner, OCC and root gates included, and skew within 80 ps in each fast
+domain. Clock buffers and gates are SLVT, and the remaining logic is mapped to
+LVT and RVT, with SLVT cells at most 25% of instances.
+
+The grid has M1 and M2 rails, M5 and M6 straps over cells and SRAMs, which
+reach the SRAMs' M4 supply pins, sparse M7 straps, and M8 and M9 for power
+alone. It is fed at one VDD and one VSS point on M9 every 50 um. Static IR drop
+must stay within 3% per rail with 3 mW per SRAM.
+
+Every root and bank clock gate enable is forced open while its domain's reset
+is asserted, so that registers behind a closed gate still see the clock edges
+of a synchronous reset.

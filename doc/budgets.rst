@@ -1,0 +1,250 @@
+Faial-DET budgets
+=================
+
+The outline, margins and capacities of Faial-DET follow from a few fixed
+numbers: the 17 SRAMs of 20.33 x 166.6 um, the clock periods and port delays,
+and the sector format. Every figure below is derived by hand from them. None
+is measured yet, and each is to be replaced by the figure of the run named
+with it. Figures that rest on the SRAM's typical-only model are estimates.
+
+Outline
+-------
+
+The SRAMs take 17 x 20.33 x 166.6 = 57,580 um2. Before synthesis the standard
+cells are estimated at 9,500 to 15,000 um2, so cells and macros take 67,080
+to 72,580 um2. At 53% utilization and 1.6:1 the core width is the square root
+of 1.6 times the core area. The SRAM row is 17 x 20.33 = 345.6 um wide, and
+the rest of the width forms nine channels of (W - 345.6) / 9 each. The band
+below the row is H - 166.6 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - core area
+     - core W x H
+     - channel width
+     - band height
+   * - 9,500 um2
+     - 126,560 um2
+     - 450.0 x 281.3 um
+     - 11.6 um
+     - 114.7 um
+   * - 15,000 um2
+     - 136,940 um2
+     - 468.1 x 292.6 um
+     - 13.6 um
+     - 126.0 um
+
+The outline is to be set from the cell area of the first synthesis run and is
+frozen at RTL freeze.
+
+Channels
+--------
+
+With ``S0`` alone at the west edge and every other SRAM facing a neighbour
+across a channel, the row holds these channels from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - SRAMs facing it
+   * - C0
+     - ``S0``
+   * - C1
+     - ``S1``, ``S2``
+   * - C2
+     - ``S3``, ``S4``
+   * - C3
+     - ``S5``, ``S6``
+   * - C4
+     - ``S7``, ``S8``
+   * - C5
+     - ``L0``, ``L1`` (slot 0)
+   * - C6
+     - ``L2``, ``L3`` (slot 1)
+   * - C7
+     - ``L4``, ``L5`` (slot 2)
+   * - C8
+     - ``H0``, ``H1``
+
+The lower part of each channel holds the logic of its banks: the arbiter, the
+crossbar input multiplexer, the SRAM input register (11 address bits, 39 data
+bits, write enable, chip enable), the 39-bit output register, the bank and
+SRAM clock gates, and the hold buffers of the SRAM inputs. C8 also holds the
+retire output registers at its south end, and the retire pins lie at its
+north end. A channel takes the 92 signal pins of each of its SRAMs down
+to its mouth, 184 wires, and at 11.6 um it has about 240 vertical tracks on M5
+alone.
+
+Read data leaves the SRAM 218 ps after its clock and runs up to 165 um down
+the channel to the output register, about 75 ps of buffered wire at 45 ps per
+100 um. Of the 1,141 ps left after uncertainty, about 850 ps remain (an
+estimate).
+
+Port budgets
+------------
+
+The block's share of a port path is the period less the external delay and
+the setup uncertainty. It counts from the mean clock arrival at the port
+register, to the pin for an output and from the pin for an input. A port
+register's clock can arrive up to 40 ps after the mean (half the 80 ps skew
+limit), and 5% OCV on about 300 ps of clock path adds about 15 ps, so skew and
+OCV take about 55 ps more in the fast domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - derivation
+     - share
+     - after skew and OCV
+   * - ``smp_*`` inputs
+     - 1,333 - 600 - 40
+     - 693 ps
+     - 638 ps
+   * - ``dec_*`` inputs and outputs
+     - 1,176 - 470 - 35
+     - 671 ps
+     - 616 ps
+   * - ``ret_*`` inputs and outputs
+     - 1,176 - 590 - 35
+     - 551 ps
+     - 496 ps
+   * - ``apb_*`` inputs and outputs
+     - 10,000 - 5,000 - 100
+     - 4,900 ps
+     -
+   * - ``scan_in``, ``scan_out`` in shift
+     - 10,000 - 5,000 - 100
+     - 4,900 ps
+     -
+
+Port registers are placed at their edges to keep these paths short. The
+shares are to be replaced by the port path timing of the routed block in
+sign-off.
+
+Clock insertion delay
+---------------------
+
+The limit is 350 ps at SS from the ``clk_det`` pin, with the on-chip clock
+controller and the root gates included. The farthest register sink is about
+370 um of trunk from the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay at SS
+   * - OCC multiplexer and root gate
+     - about 60 ps
+   * - trunk, 370 um at 40 to 45 ps per 100 um
+     - 148 to 167 ps, budgeted 170 ps
+   * - leaf levels
+     - 80 ps
+   * - left of the 350 ps
+     - about 40 ps
+
+A retire output register at the north end of C8 would be further away. In a
+450 x 281 um core C8 is centred near x = 424 um, and ``clk_det`` enters at
+x = 225 um on the south edge, so the route is about 199 + 276 = 475 um. That
+is 190 to 214 ps of trunk and 330 to 354 ps of insertion delay. The retire
+output registers are therefore placed at the south end of C8, about 199 + 114
+= 313 um from the root (125 to 141 ps of trunk). The data then runs about
+166 um up the channel to the north pins, roughly 75 ps of buffered wire, out
+of the 496 ps above. The project's insertion-delay script is to measure the
+trial tree of the placed trial netlist and then every routed tree.
+
+Flops and scan chains
+---------------------
+
+About 18,000 flops are planned, most of them in the detectors. A detector's
+alpha buffer alone holds 36 x 8 x 12 = 3,456 bits, and its sample and
+a-priori buffers hold 4 x 36 x 6 = 864 and 4 x 36 x 4 = 576 bits, so three
+detectors carry about 14,700 bits in these buffers. The bank registers add
+17 x 91 = 1,547 bits.
+
+A chain holds at most 500 flops and stays within one clock domain. The
+clk_smp domain has about 700 flops, most of them the FIFO's 16 words of 39
+bits, and takes two chains. The pclk domain takes one. That leaves 45 of the
+48 scan ports for clk_det, room for 22,500 flops, or 400 a chain at 18,000.
+The flop count is to be replaced by that of the first synthesis run.
+
+Pool throughput
+---------------
+
+A sector of 36,864 samples arrives in 24.576 us at 1.5 Gsamples/s, which is
+20,889.6 clk_det cycles (20,890). A detector takes one step per cycle, so a
+pass is 36,864 cycles plus its fill and segment overhead. The pool capacity
+is the number of busy detectors times the cycles between sector starts,
+divided by the cycles of a pass.
+
+At the reset values a pass is two jobs of 512 windows. A job of n windows
+takes n + 1 periods of 36 cycles, and a job that does not start the sector
+takes one more period for its warm-up window. The two jobs take 513 + 514 =
+1,027 periods, 36,972 cycles, which is 108 cycles over the steps. A half
+pass therefore takes about 18,500 cycles.
+
+The goal of 1.69 allows 3 x 20,890 / 1.69 = 37,082.8 cycles, so a pass must
+take at most 37,082 cycles, 218 over its steps. That leaves 110 cycles for
+fill and drain, about 55 in each job for the first fetches, the four-edge read
+latency, the LLR pipeline and the last write. An allowance of 219 cycles
+(37,083) gives 1.68999 and misses the goal in the fifth digit. If the bench
+measures 20,889 cycles between starts, the limit is 37,081 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detectors
+     - capacity at 37,082 cycles a pass
+   * - 2
+     - 1.13
+   * - 3
+     - 1.69
+   * - 4
+     - 2.25
+
+Capacity is not completed passes. A sector is evicted 3 x 20,890 = 62,670
+cycles after its start at full rate, and first passes take the detectors
+first, so with no early convergence a second pass is usually aborted and
+each sector completes about one pass (R15 of *Faial-DET design review*).
+Both figures are to be measured by the sustained workload run.
+
+Metric widths
+-------------
+
+The arithmetic is given in the specification's *Detector arithmetic*. The
+distance term is at most (63 x 63) >> 5 = 124, and the a-priori term at most
+8 << 3 = 64, so a branch cost is at most 188. In a trellis of memory 3 every
+state is reached from every other in three steps, so the metrics of one step
+lie within 3 x 188 = 564 of each other. A branch total adds an alpha, a cost
+and a beta, so the totals compared by the LLR unit lie within 2 x 564 + 188 =
+1,316. Both are below the half range of 2,048 of a 12-bit modulo metric, so
+every comparison is exact. The magnitude of the full LLR is at most 1,316,
+and that of the extrinsic value before scaling at most 1,380.
+
+Idle power, SLVT share and hold
+-------------------------------
+
+Idle power is the standard-cell power with no sector in flight and both fast
+clocks running, divided by the power under the sustained workload. The limit
+is 15%. A flop's clock power does not depend on its data, so at most 10% of
+all flops (about 1,800) stay clocked in idle. Even if flop clocking were the
+whole of the full-load power, they would take at most 10 of the 15 points,
+and at least 5 are left for the clock branches that stay on and for leakage.
+The first synthesized netlist is to give an early estimate. The figure is to
+come from the project's idle-ratio script on the idle and sustained runs.
+
+At most 25% of instances may be SLVT. The clock buffers and gates are SLVT
+and take about 2%. At 50,000 instances that leaves about 11,500 SLVT cells for
+repair, mainly on the 72 add-compare-select paths (3 detectors x 3 units x 8
+states) and the 17 arbiters. The share is to be measured by the project's
+SLVT script on every routed run.
+
+Every SRAM input needs about 50 ps of hold buffering at both corners, because
+the macro's 50 ps hold time comes from its typical-only model (an estimate).
+The 17 SRAMs have 884 inputs besides their clocks (52 each). With four to
+five delay cells on each input that is about 4,000 buffers, 470 per channel. At
+0.058 um2 for ``HB1xp67_ASAP7_75t_R`` they take about 230 um2, about 27 um2
+in each channel of 1,930 um2.

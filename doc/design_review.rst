@@ -1,0 +1,234 @@
+Faial-DET design review
+=======================
+
+The design was reviewed against the requirements before any RTL was written.
+Each finding below is a fault shown by a concrete case worked through the
+design, with its own numbers. A serious finding makes the block break a
+requirement, lose or corrupt data, or hang. A minor one costs a margin or
+misstates a figure. The fix is part of the design as specified, and where a
+finding has no fix the table gives the reason.
+
+No test or run named below exists yet. A finding stays open until the test or
+run that is to cover it has passed and its record is in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - to be covered by
+   * - R1
+     - In period k the backward unit over window k-1 needs beta at the end of
+       window k-1, but an acquisition over window k gives it only 35 cycles
+       later. One period later, the alpha of window k-1 has been overwritten
+       by window k+1.
+     - serious
+     - In period k the acquisition runs over window k+1, the forward unit over
+       window k and the backward unit over window k-1 from the beta found in
+       period k-1. The sample and a-priori buffers hold four windows, and a
+       job of n windows takes n+1 periods.
+     - a bench run that checks every LLR of several short sectors bit exact
+       against the reference model, on first and later passes
+   * - R2
+     - At full rate a sector is evicted 62,670 cycles after it starts. With
+       a whole pass on one detector, pass 1 (37,000 cycles), a decoder job
+       (at least 8,192) and pass 2 (37,000) need 82,192 cycles or more, so no
+       second pass ever completes, and a fourth detector could never be used.
+     - serious
+     - A pass is cut into segments at fixed window boundaries, each a separate
+       detector job. The boundary windows use zero a-priori LLRs, so the
+       result does not depend on the schedule.
+     - the sustained workload run, which prints ``pool_passes_per_sector`` and
+       ``completed_passes_per_sector``, and a bench run that gives the
+       segments of one sector to different detectors and checks the LLRs
+       against the model
+   * - R3
+     - Sector A converges on ``dec_hd_last`` and retires with about 3,000
+       ``dec_wr`` words still due. Its region goes to sector B, and A's late
+       write-back under the same tag lands in B's LLR banks. After an
+       eviction the same happens to ``dec_hd``, and B retires A's decisions.
+     - serious
+     - A job is complete only when both ``dec_wr_last`` and ``dec_hd_last``
+       have arrived. A region is freed only after its retire stream and with
+       no job outstanding under its tag. The decoder returns nothing before
+       it has accepted ``dec_rd_last``.
+     - the Murphi model of the protocol, and bench runs whose decoder model
+       returns ``dec_hd`` first and ``dec_wr`` late, and the other way round
+   * - R4
+     - Sector A is evicted when its second job has written 500 of 1,024
+       ``dec_hd`` words over the first job's decisions. The rest is dropped,
+       and A retires 500 words of one job and 524 of another as valid
+       decisions.
+     - serious
+     - A sector whose job the decoder has fully taken keeps its region, stores
+       the rest of ``dec_hd``, drops ``dec_wr`` and retires after
+       ``dec_hd_last``. A job evicted during ``dec_rd`` is finished with zero
+       LLRs from no bank, its returns are dropped, and the region keeps the
+       previous job's decisions.
+     - the Murphi model, and bench runs that evict a sector during
+       ``dec_rd``, during ``dec_hd`` and while its job waits in the decoder
+   * - R5
+     - An early ``smp_start`` ends sector N after 3,000 of 6,144 words and no
+       sector follows. N's first pass waits for word 3,000 for ever, and its
+       detector and root gate never go idle. A start at pair 18,431 also
+       leaves four old samples in the new sector's first word.
+     - serious
+     - Ingress closes every sector with its stored word count, at full length,
+       at an early start or at ``rst_smp_n``. A short sector is retired at
+       once as a header with the error bit. A start begins a new word, and a
+       sector's lengths and taps are copied into its slot at the start.
+     - bench runs with an early start, with pairs outside a sector, and with
+       a register write during a sector
+   * - R6
+     - ``rst_smp_n`` alone moves the FIFO write pointer from 9 to 0 while the
+       read pointer stays at 9. Three Gray bits change at once, and the reader
+       then sees 23 stale words. ``rst_det_n`` alone replays old words, and a
+       stale start mark opens a sector that was never sent.
+     - serious
+     - The FIFO is reset as one unit. Each fast reset is synchronized into
+       the other domain, both pointers are held while either reset is
+       asserted, and pairs are dropped until the next ``smp_start``.
+     - bench runs that assert each reset alone in mid-traffic, and an access
+       in the first cycle after each reset ends
+   * - R7
+     - The OCC multiplexer, the OCC's own clock gate and a root gate in
+       series add 100 to 125 ps at SS ahead of a tree estimated at about
+       300 ps in LVT, against the 350 ps insertion limit.
+     - serious
+     - Each branch has exactly one gate, which serves both OCC pulse gating
+       and functional gating. The OCC is placed within 20 um of the
+       ``clk_det`` pin, clock cells are SLVT, and the stage budget is written
+       down in *Faial-DET budgets*.
+     - the project's insertion-delay script on a trial tree of the placed
+       trial netlist, then on every routed run
+   * - R8
+     - Request buffers for every master at every bank (about 5,650 flops) and
+       the other bank registers stay clocked in idle, about a third of all
+       flops. Clock power does not depend on data, so the idle ratio exceeds
+       15% unless clock power is under 43% of full load.
+     - serious
+     - One request register per master with the grant returned in the same
+       cycle, bank clock gates open only while a request is in flight, one
+       gate on every SRAM clock pin, and at most 10% of flops clocked in idle.
+     - an early idle estimate from the first synthesized netlist, then the
+       project's idle-ratio script on the idle and sustained runs
+   * - R9
+     - Counted from the design's own structures the block has about 18,000
+       flops, 13,000 to 15,000 um2 of cells and perhaps 75,000 instances,
+       against 9,500 um2, 50,000 instances and 30 chains first planned.
+     - minor
+     - About 18,000 flops and 48 scan chains are planned. The outline and the
+       instance estimate are set again from the first synthesis.
+     - the cell and flop counts of the first synthesis run, recorded in
+       ``runs/``
+   * - R10
+     - Output budgets of 706 ps (decoder) and 586 ps (retire) leave out the
+       35 ps setup uncertainty, and skew and OCV take about 55 ps more.
+     - minor
+     - The budgets are 671 ps and 551 ps, and port registers are placed at
+       their edges.
+     - port path timing of the placed and routed block in sign-off
+   * - R11
+     - In capture the pclk domain runs on ``scan_clk``. Its handshake
+       crossings are then timed from a 10,000 ps clock into a 1,176 ps clock,
+       with edges 8 ps apart.
+     - minor
+     - Every crossing other than the ingress FIFO keeps its bounded delay in
+       every mode.
+     - the sign-off timing run in capture mode
+   * - R12
+     - The ``dec_rd`` stream of an evicted sector, up to 3,896 words long,
+       keeps reading the slot's LLR banks after the slot has gone to a new
+       sector, and delays its first pass for results that are dropped.
+     - minor
+     - Part of the R4 fix. The rest of the stream is zero LLRs that read no
+       bank.
+     - as R4
+   * - R13
+     - A sector queued for its next pass on ``dec_hd_last`` lets a detector
+       read a-priori words that ``dec_wr`` has not yet written.
+     - minor
+     - Part of the R3 fix. The next pass waits for both last words.
+     - as R3
+   * - R14
+     - With ``ret_ready`` held low the retire queue grows by one evicted
+       sector every 20,890 cycles, without bound.
+     - minor
+     - The retire queue holds eight sectors. A sector that cannot be queued is
+       dropped and counted in ``RETIRES_DROPPED``.
+     - a bench run that holds ``ret_ready`` low across more than eight
+       evictions
+   * - R15
+     - At full rate with no early convergence, sectors start 20,890 cycles
+       apart and each is evicted 62,670 cycles after its start. A half pass
+       takes about 18,500 cycles and a decoder job adds at least 8,192
+       transfer cycles. First passes take the detectors first, so second
+       passes start late and are aborted by eviction, and sectors S1 to S6
+       each complete one pass, not 1.7. The pool figure multiplies the peak
+       number of busy detectors and still reads 1.69.
+     - serious
+     - None to the schedule yet. The sustained workload records
+       ``completed_passes_per_sector`` beside the pool capacity. A scheduling
+       rule that raises the completed figure is open. Candidates are to start
+       a later pass only when it can finish before eviction, shorter
+       segments, and four detectors.
+     - the two figures of the sustained workload run
+   * - R16
+     - At power-up the root and bank clock gates can be closed, and a
+       synchronous reset then never reaches the flops behind them. A
+       detector's LLR request register can power up valid and starve the
+       decoder read on ``L0``, and the FIFO write pointer behind the ingress
+       gate can keep its power-up value. A reset in mid-traffic and a
+       two-state simulation that starts from 0 do not show this.
+     - serious
+     - The enable flop of every root and bank gate is forced to 1 while its
+       domain's reset is asserted. Each reset is held for at least four
+       cycles of its running clock, so every gated flop sees reset edges.
+     - gate-level simulation from random and all-ones initial states, and the
+       four-state simulation in which no control output is unknown after
+       reset
+   * - R17
+     - A conventional glitch-free clock multiplexer needs edges on both clocks
+       to switch. If its scan-side enable flop powers up at 1 and
+       ``scan_clk`` is static in function, the functional clock never starts.
+     - serious
+     - ``test_mode`` = 0 selects the functional clock without any
+       ``scan_clk`` edge, whatever the power-up state.
+     - the OCC simulation with ``scan_clk`` static and that flop starting
+       at 1
+   * - R18
+     - ``rst_det_n`` is asserted after 2,000 of a job's 4,096 ``dec_rd``
+       words. The block forgets the job, but the decoder still holds a partial
+       job, and a job whose returns are pending can send them later under a
+       tag that the block now takes as free.
+     - serious
+     - The interface states that ``rst_det_n`` also resets the decoder's and
+       the retire receiver's job state for the block, so both sides drop
+       partial streams and pending returns before they transfer again.
+     - the bench's clk_det reset run, with its decoder and retire models reset
+       by ``rst_det_n`` and the next job checked word for word
+   * - R19
+     - A detector starts the warm-up of its next job, with other taps, while
+       its backward unit finishes the previous job's last window. With one
+       set of targets, the last 36 LLRs of the old job would use the new
+       job's targets and scaling.
+     - serious
+     - Each unit keeps its own job's taps, targets and scaling.
+     - the bench's detection run with adjacent jobs of different taps and
+       scaling on one detector
+   * - R20
+     - The clock budget counts 370 um of trunk, but a retire register at the
+       north end of the ``H0`` and ``H1`` channel is further away. In a
+       450 x 281 um core that channel is centred near x = 424 um and
+       ``clk_det`` enters at x = 225 um on the south edge, so the route is
+       about 199 + 276 = 475 um. At 40 to 45 ps per 100 um that is 190 to
+       214 ps of trunk and 330 to 354 ps of insertion delay against 350 ps.
+     - minor
+     - The retire output registers are placed at the south end of their
+       channel. About 166 um of buffered data wire up to the north pins costs
+       roughly 75 ps, which fits the 551 ps output budget.
+     - the insertion-delay measurement of the trial and routed trees, and the
+       retire port paths in sign-off timing
