@@ -33,3 +33,65 @@ module apb_regs (
     input  wire [2:0]  busy_count,
     input  wire [15:0] status
 );
+
+wire        request;
+wire [4:0]  request_index;
+wire        request_write;
+wire [10:0] request_wdata;
+wire        acknowledge;
+wire        response_error;
+wire [31:0] response_data;
+
+// Answer transfers in pclk
+apb_completer completer (
+    .pclk           (pclk),
+    .prst           (prst),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .det_rst        (rst),
+    .request        (request),
+    .request_index  (request_index),
+    .request_write  (request_write),
+    .request_wdata  (request_wdata),
+    .acknowledge    (acknowledge),
+    .response_error (response_error),
+    .response_data  (response_data)
+);
+
+// Keep the registers in clk_det
+apb_register_file register_file (
+    .clk               (clk),
+    .rst               (rst),
+    .request           (request),
+    .request_index     (request_index),
+    .request_write     (request_write),
+    .request_wdata     (request_wdata),
+    .acknowledge       (acknowledge),
+    .response_error    (response_error),
+    .response_data     (response_data),
+    .cfg_sector_len    (cfg_sector_len),
+    .cfg_segment_len   (cfg_segment_len),
+    .cfg_pass_limit    (cfg_pass_limit),
+    .cfg_taps          (cfg_taps),
+    .cfg_apri_shift    (cfg_apri_shift),
+    .cfg_ext_shift     (cfg_ext_shift),
+    .ev_started        (ev_started),
+    .ev_retired        (ev_retired),
+    .ev_pass           (ev_pass),
+    .ev_converged      (ev_converged),
+    .ev_evicted        (ev_evicted),
+    .ev_truncated      (ev_truncated),
+    .ev_retire_dropped (ev_retire_dropped),
+    .ev_pairs_dropped  (ev_pairs_dropped),
+    .pass_cycles       (pass_cycles),
+    .busy_count        (busy_count),
+    .status            (status)
+);
+
+endmodule
