@@ -7,3 +7,14 @@ module sram_2048x39 (
     input  wire [38:0] wdata,
     output wire [38:0] rdata
 );
+
+    fakeram7_2048x39 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule

@@ -6,3 +6,15 @@ module sync_2ff #(
     input  wire [WIDTH-1:0] d,
     output wire [WIDTH-1:0] q
 );
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule
