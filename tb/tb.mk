@@ -1,1 +1,45 @@
 # tb targets
+
+BENCH_DIR   := build/bench
+BENCH_OBJ   := $(BENCH_DIR)/obj
+BENCH_BIN   := $(BENCH_OBJ)/faial_det_tb
+BENCH_JOBS  ?= 2
+BENCH_RTL   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_SOURCES := tb/asap7_cells.v tb/fakeram7_2048x39.v tb/faial_det_tb.sv
+
+.PHONY: bench bench-local bench-build
+
+# Run the sign-off groups that need only the sources
+bench:
+	signoff run signoff/faial_det.toml --only lock,design,bench --out $(BENCH_DIR)/signoff
+
+# Build the bench with Verilator
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(wildcard tb/*.sv) design.json
+	@mkdir -p $(BENCH_OBJ)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
+	    --output-split-cfuncs 1000 -CFLAGS -O1 \
+	    --top-module faial_det_tb -j $(BENCH_JOBS) --Mdir $(BENCH_OBJ) -o faial_det_tb \
+	    $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# Run every plusargs entry of design.json and print each result
+bench-local: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    name=$$(echo $$run | sed 's/^+//; s/,+/,/g'); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    [ -n "$$result" ] || result="BENCH FAIL (no verdict)"; \
+	    printf '%-20s %-12s %6.1f s  %s\n' "$$name" "$$result" $$(echo "$$end - $$start" | bc) "$$(grep -m1 ERROR $$log | cut -c1-100)"; \
+	    grep -h '^FIGURE' $$log | sed 's/^/    /'; \
+	    case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed

@@ -1,0 +1,56 @@
+// Detection against the reference vectors
+
+    task automatic run_detect();
+        int order [9];
+        int g;
+        int passes_total;
+        int sectors;
+        logic [31:0] value;
+        order = '{0, 1, 2, 3, 1, 0, 3, 2, 0};
+        watchdog_ns = 150000.0;
+        load_cases();
+        for (int c = 0; c < 4; c++)
+            if (!case_ok[c]) begin
+                fail($sformatf("case%0d vectors unusable, detection cannot be checked", c));
+                return;
+            end
+        power_on_reset();
+        agents_default();
+        agents_stalling(20);
+
+        // Send the cases back to back, up to three resident, with their own settings
+        passes_total = 0;
+        sectors = 0;
+        foreach (order[i]) begin
+            int c;
+            c = order[i];
+            wait_resident_below(NUM_SLOTS, 100000);
+            configure_case(c);
+            send_case_sector(c, i % 3 == 2 ? 15 : 0, g);
+            if (g < 0) begin
+                fail("sector start not registered");
+                return;
+            end
+            sectors++;
+
+            // Let the last sector converge on its second pass
+            if (i == $size(order) - 1) begin
+                sec_converge[g] = 2;
+                expect_normal_retire(g, 2, 1);
+                passes_total += 2;
+            end else begin
+                expect_normal_retire(g, case_passes[c], 0);
+                passes_total += case_passes[c];
+            end
+            note($sformatf("sector %0d sent: case%0d", sequence_of(g), c));
+        end
+
+        // Check the block after every sector has left
+        wait_quiet(20000, "detect");
+        expect_counters(sectors, sectors, passes_total, 1, 0, 0, 0, 0, "after detection");
+        apb_expect(REG_BUSY_MAX, NUM_DET, "after detection with short segments");
+        apb_read(REG_PASS_CYCLES_MAX, value);
+        if (value == 0)
+            fail("PASS_CYCLES_MAX is 0 after detection");
+        note($sformatf("%0d sectors detected, PASS_CYCLES_MAX %0d", sectors, value));
+    endtask

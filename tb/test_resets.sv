@@ -1,0 +1,331 @@
+// Each reset alone in mid traffic
+
+    // Pairs that a reset synchronizer's window and a partly filled ingress word may leave uncounted
+    localparam int SYNC_WINDOW_PAIRS = 8;
+
+    // Wait until the sector being sent has this many pairs on the bus
+    task automatic wait_current_pairs(input int g, input int pairs, input string what);
+        longint deadline;
+        deadline = det_cycle + 20000;
+        while (!(current_sector == g && current_pairs >= pairs) && det_cycle < deadline)
+            @(posedge clk_smp);
+        if (!(current_sector == g && current_pairs >= pairs))
+            fail($sformatf("%s: sector %0d never reached %0d pairs", what, sequence_of(g), pairs));
+    endtask
+
+    task automatic queue_and_register(input int c, output int g);
+        int count_before;
+        count_before = sector_count;
+        queue_case_sector(c, 0);
+        while (sector_count == count_before)
+            @(posedge clk_smp);
+        g = count_before;
+    endtask
+
+    task automatic expect_reset_values(input string what);
+        apb_expect(REG_SECTOR_LEN, 1024, what);
+        apb_expect(REG_SEGMENT_LEN, 512, what);
+        apb_expect(REG_PASS_LIMIT, 4, what);
+        apb_expect(REG_LLR_SCALE, 32'h31, what);
+        apb_expect(REG_TAP0, 3, what);
+        apb_expect(REG_TAP1, 9, what);
+        apb_expect(REG_TAP2, 9, what);
+        apb_expect(REG_TAP3, 3, what);
+        apb_expect(REG_PASS_CYCLES_MAX, 0, what);
+        apb_expect(REG_BUSY_MAX, 0, what);
+    endtask
+
+    task automatic expect_case_values(input int c, input string what);
+        apb_expect(REG_SECTOR_LEN, case_len[c], what);
+        apb_expect(REG_SEGMENT_LEN, case_seg[c], what);
+        apb_expect(REG_PASS_LIMIT, case_passes[c], what);
+        apb_expect(REG_LLR_SCALE, 32'(case_eshift[c] * 16 + case_ashift[c]), what);
+        apb_expect(REG_TAP0, 32'(case_tap[c][0]), what);
+        apb_expect(REG_TAP1, 32'(case_tap[c][1]), what);
+        apb_expect(REG_TAP2, 32'(case_tap[c][2]), what);
+        apb_expect(REG_TAP3, 32'(case_tap[c][3]), what);
+    endtask
+
+    // rst_smp_n alone
+    task automatic run_reset_smp();
+        int          a, b, c, d;
+        logic [31:0] started;
+        int          drop_low;
+        int          drop_high;
+        watchdog_ns = 150000.0;
+        load_cases();
+        if (!case_ok[0]) begin
+            fail("case0 vectors unusable, resets cannot be checked");
+            return;
+        end
+        power_on_reset();
+        agents_default();
+        agents_stalling(10);
+        dec_turnaround = 150;
+        configure_case(0);
+
+        // One sector in the decoder path while the next arrives
+        send_case_sector(0, 0, a);
+        expect_normal_retire(a, case_passes[0], 0);
+        wait_job(a, 1, 0, 20000, "reset_smp");
+        queue_and_register(0, b);
+        wait_current_pairs(b, 100, "reset_smp");
+
+        // Assert rst_smp_n between clock edges and keep the pairs coming
+        @(posedge clk_smp);
+        #0.45;
+        rst_smp_n = 1'b0;
+        truncate_current();
+        note("rst_smp_n asserted in mid sector");
+        repeat (6)
+            @(posedge clk_smp);
+        if (pair_queue.size() == 0)
+            fail("bench set-up: the sector ended during rst_smp_n");
+
+        // Put a start pair on the bus for the first edge after the release
+        pair_queue.delete();
+        @(posedge clk_smp);
+        queue_case_sector(0, 0);
+        #0.3;
+        rst_smp_n = 1'b1;
+        c = register_sector(0);
+        current_sector = c;
+        current_pairs = 1;
+        note("rst_smp_n released with a start pair on the bus");
+        wait_pairs_sent();
+        wait_det(100);
+
+        // Learn whether that start was taken; either is allowed inside the synchronizer's window
+        drop_low = expected_drop;
+        drop_high = expected_drop;
+        apb_read(REG_SECTORS_STARTED, started);
+        if (started == 3) begin
+            note("the start pair in the first cycle after rst_smp_n was taken");
+            expect_normal_retire(c, case_passes[0], 0);
+        end else if (started == 2) begin
+            note("the start pair in the first cycle after rst_smp_n was dropped, its sector's pairs counted");
+            sec_live[c] = 0;
+            sector_count = c;
+            current_sector = -1;
+            drop_high += 18 * case_len[0] - 1;
+            drop_low = drop_high - SYNC_WINDOW_PAIRS;
+        end else begin
+            fail($sformatf("SECTORS_STARTED %0d after rst_smp_n, 2 or 3 expected", started));
+        end
+        apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "after rst_smp_n");
+
+        // A later sector must detect exactly
+        send_case_sector(0, 0, d);
+        expect_normal_retire(d, case_passes[0], 0);
+        wait_quiet(20000, "reset_smp");
+        expect_counters(sector_count - sequence_base, sector_count - sequence_base, -1, 0, 0, 1, -1, 0,
+                        "after rst_smp_n");
+        apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "at the end");
+    endtask
+
+    // rst_det_n alone
+    task automatic run_reset_det();
+        int          y, z, a, b, c;
+        int          jobs_before_reset;
+        int          retires_before_reset;
+        int          drop_low;
+        int          drop_high;
+        watchdog_ns = 150000.0;
+        load_cases();
+        if (!case_ok[0]) begin
+            fail("case0 vectors unusable, resets cannot be checked");
+            return;
+        end
+        power_on_reset();
+        agents_default();
+        dec_distinct_hd = 1;
+        dec_turnaround = 60;
+        configure_case(0);
+
+        // First sector's job held in the decoder, its returns pending at the reset
+        dec_hold_new = 1;
+        send_case_sector(0, 0, y);
+        wait_job(y, 1, 1, 20000, "reset_det");
+        dec_hold_new = 0;
+
+        // Second sector through to retire, its stream held after the header
+        send_case_sector(0, 0, z);
+        wait_header(z, 50000, "reset_det");
+        ret_hold = 1;
+
+        // Third sector's dec_rd stream held part way, the fourth arriving
+        send_case_sector(0, 0, a);
+        hold_dec_rd_after(a, 1, 5, "reset_det");
+        queue_and_register(0, b);
+        wait_current_pairs(b, 100, "reset_det");
+
+        // Assert rst_det_n with an APB read under way
+        fork
+            begin
+                logic [31:0] value;
+                bit          error;
+                apb_transfer(1'b0, REG_SECTORS_STARTED, '0, value, error);
+                note($sformatf("read under way at rst_det_n: %s", error ? "pslverr" : $sformatf("%0d", value)));
+                if (!error && value != 4)
+                    fail($sformatf("SECTORS_STARTED read under way at rst_det_n gave %0d, 4 or pslverr expected", value));
+            end
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+        @(posedge clk_det);
+        #0.3;
+        rst_det_n = 1'b0;
+        shadow_reset();
+        jobs_before_reset = job_count;
+        retires_before_reset = retire_order.size();
+        note("rst_det_n asserted in mid traffic");
+
+        // Check the APB side while the clk_det domain is in reset
+        apb_read_error(REG_SECTOR_LEN, "rst_det_n asserted");
+        apb_write_error(REG_PASS_LIMIT, 2, "rst_det_n asserted");
+        apb_expect(REG_ID, ID_VALUE, "during rst_det_n");
+        ret_hold = 0;
+        dec_rd_hold = 0;
+
+        // Release with an APB transfer set up, dec_rd_ready high and pairs arriving
+        fork
+            begin
+                logic [31:0] value;
+                bit          error;
+                apb_transfer(1'b0, REG_SECTOR_LEN, '0, value, error);
+                note($sformatf("read in the first cycle after rst_det_n: %s", error ? "pslverr" : $sformatf("%0d", value)));
+                if (!error && value != 1024)
+                    fail($sformatf("SECTOR_LEN read right after rst_det_n gave %0d, 1024 or pslverr expected", value));
+            end
+        join_none
+        @(posedge pclk);
+        @(posedge clk_det);
+        #0.05;
+        rst_det_n = 1'b1;
+        note("rst_det_n released");
+        wait_pairs_sent();
+        wait_det(200);
+        if (job_count != jobs_before_reset || retire_order.size() != retires_before_reset)
+            fail("port traffic after rst_det_n with no sector started");
+
+        // Everything is cleared; pairs after the release count as dropped
+        drop_high = expected_drop;
+        drop_low = expected_drop - SYNC_WINDOW_PAIRS;
+        apb_expect(REG_STATUS, 32'h0000_0001, "after rst_det_n");
+        expect_reset_values("after rst_det_n");
+        expect_counters(0, 0, 0, 0, 0, 0, -1, 0, "after rst_det_n");
+        apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "after rst_det_n");
+
+        // The next sector is sequence 0 and detects exactly
+        configure_case(0);
+        send_case_sector(0, 0, c);
+        expect_normal_retire(c, case_passes[0], 0);
+        if (sequence_of(c) != 0)
+            fail("bench set-up: first sector after rst_det_n is not sequence 0");
+        wait_quiet(20000, "reset_det");
+        expect_counters(1, 1, case_passes[0], 0, 0, 0, -1, 0, "after the sector following rst_det_n");
+        apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "at the end");
+    endtask
+
+    // rst_apb_n alone
+    task automatic run_reset_apb();
+        int          a, b;
+        realtime     asserted_ns;
+        bit          first_error;
+        logic [31:0] first_value;
+        logic [31:0] value;
+        watchdog_ns = 150000.0;
+        load_cases();
+        if (!case_ok[0]) begin
+            fail("case0 vectors unusable, resets cannot be checked");
+            return;
+        end
+        power_on_reset();
+        agents_default();
+        agents_stalling(10);
+        configure_case(0);
+        send_case_sector(0, 0, a);
+        expect_normal_retire(a, case_passes[0], 0);
+        queue_and_register(0, b);
+        expect_normal_retire(b, case_passes[0], 0);
+
+        // Assert rst_apb_n with a read in its access phase
+        fork
+            begin
+                logic [31:0] value;
+                bit          error;
+                apb_transfer(1'b0, REG_SECTORS_STARTED, '0, value, error);
+                if (!error && value != 2)
+                    fail($sformatf("SECTORS_STARTED read under way at rst_apb_n gave %0d, 2 or pslverr expected", value));
+            end
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.0;
+        rst_apb_n = 1'b0;
+        asserted_ns = $realtime;
+        note("rst_apb_n asserted in an access phase");
+        while (apb_busy)
+            @(posedge pclk);
+        if (apb_last_done_ns > asserted_ns + 20.5)
+            fail($sformatf("transfer under way ended %0.1f ns after rst_apb_n, at once expected",
+                           apb_last_done_ns - asserted_ns));
+
+        // Every transfer during the reset ends at once with pslverr
+        for (int i = 0; i < 3; i++) begin
+            logic [11:0] address;
+            bit          error;
+            address = i == 0 ? REG_SECTOR_LEN : (i == 1 ? REG_PASS_LIMIT : REG_ID);
+            apb_transfer(i == 1, address, 32'd7, value, error);
+            if (!error || apb_last_waits != 0)
+                fail($sformatf("%s of %s during rst_apb_n: pslverr %0d after %0d wait states, at once expected",
+                               i == 1 ? "write" : "read", reg_name(address), error, apb_last_waits));
+        end
+
+        // Release with a transfer set up for the first edge after it
+        fork
+            apb_transfer(1'b0, REG_SECTOR_LEN, '0, first_value, first_error);
+        join_none
+        @(posedge pclk);
+        #0.3;
+        rst_apb_n = 1'b1;
+        note("rst_apb_n released with a transfer set up");
+        while (apb_busy)
+            @(posedge pclk);
+        note($sformatf("read in the first cycle after rst_apb_n: %s", first_error ? "pslverr" : $sformatf("%0d", first_value)));
+        if (!first_error && first_value != case_len[0])
+            fail($sformatf("SECTOR_LEN read right after rst_apb_n gave %0d, %0d or pslverr expected", first_value,
+                           case_len[0]));
+
+        // The clk_det registers keep their values
+        expect_case_values(0, "after rst_apb_n");
+
+        // Assert it again with a write under way; the register then holds the old or the new value
+        fork
+            begin
+                logic [31:0] value;
+                bit          error;
+                apb_transfer(1'b1, REG_SEGMENT_LEN, case_seg[0] + 1, value, error);
+            end
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.0;
+        rst_apb_n = 1'b0;
+        while (apb_busy)
+            @(posedge pclk);
+        repeat (5)
+            @(posedge pclk);
+        @(negedge pclk);
+        rst_apb_n = 1'b1;
+        wait_block_ready();
+        apb_read(REG_SEGMENT_LEN, value);
+        if (value != case_seg[0] && value != case_seg[0] + 1)
+            fail($sformatf("SEGMENT_LEN %0d after a write cut by rst_apb_n, %0d or %0d expected", value, case_seg[0],
+                           case_seg[0] + 1));
+        apb_write(REG_SEGMENT_LEN, case_seg[0]);
+
+        // Both sectors finish as if nothing happened
+        wait_quiet(20000, "reset_apb");
+        expect_counters(2, 2, 2 * case_passes[0], 0, 0, 0, 0, 0, "after rst_apb_n");
+    endtask
