@@ -79,1115 +79,1702 @@ module sector_manager #(
     output wire [15:0]          status            // STATUS bits 15..0
 );
 
-    localparam NUM_RECORDS = 2 * NUM_DET;
+localparam NUM_SLOTS   = 3;
+localparam NUM_REGIONS = 4;
 
-    // Slot states
-    // SLOT_DETECT covers filling, waiting for detection and detecting, which
-    // slot_closed and the dispatch fields tell apart.
-    localparam [2:0] SLOT_FREE     = 3'd0;
-    localparam [2:0] SLOT_DETECT   = 3'd1;
-    localparam [2:0] SLOT_QUEUED   = 3'd2;
-    localparam [2:0] SLOT_READING  = 3'd3;
-    localparam [2:0] SLOT_DECODING = 3'd4;
+localparam PHASE_DETECT = 2'd0;
+localparam PHASE_QUEUED = 2'd1;
+localparam PHASE_DECODE = 2'd2;
 
-    // Actions, highest priority first
-    // A close goes first so that a truncated sector gives up its slot before
-    // the next start, and a start goes before every completion.
-    localparam ACT_CLOSE    = 0;
-    localparam ACT_READ     = 1;
-    localparam ACT_START    = 2;
-    localparam ACT_HELD     = 3;
-    localparam ACT_COMPLETE = 4;
-    localparam ACT_DONE     = 5;
-    localparam ACT_ISSUE    = 6;
-    localparam ACT_DISPATCH = 7;
+localparam STATE_SELECT = 0;
+localparam STATE_INDEX  = 1;
+localparam STATE_FETCH  = 2;
+localparam STATE_DECIDE = 3;
+localparam STATE_WRITE  = 4;
+localparam STATE_SETTLE = 5;
 
-    // Sample words of the first two windows, 6 * min(2, L) with L >= 8
-    localparam [12:0] FIRST_NEED = 13'd12;
+localparam EV_CLOSE    = 0;
+localparam EV_START    = 1;
+localparam EV_DONE     = 2;
+localparam EV_HD       = 3;
+localparam EV_WR       = 4;
+localparam EV_RDONE    = 5;
+localparam EV_DJOB     = 6;
+localparam EV_DISPATCH = 7;
 
-    // Slot table
-    reg  [8:0]               slot_state;
-    reg  [2:0]               slot_closed;
-    reg  [47:0]              slot_sequence;
-    reg  [32:0]              slot_length;
-    reg  [32:0]              slot_segment;
-    reg  [71:0]              slot_taps;
-    reg  [5:0]               slot_apri_shift;
-    reg  [8:0]               slot_ext_shift;
-    reg  [11:0]              slot_pass_limit;
-    reg  [38:0]              slot_words;
-    reg  [38:0]              slot_segment_words;
-    reg  [38:0]              slot_need;
-    reg  [32:0]              slot_window;
-    reg  [32:0]              slot_rest;
-    reg  [2:0]               slot_dispatched;
-    reg  [8:0]               slot_outstanding;
-    reg  [11:0]              slot_passes;
-    reg  [5:0]               slot_region;
-    reg  [2:0]               slot_has_region;
-    reg  [2:0]               slot_queued;
-    reg  [8:0]               slot_older;
-    reg  [8:0]               queue_older;
-    reg  [47:0]              slot_cycles;
-    reg  [8:0]               slot_active;
-    reg  [15:0]              start_count;
+genvar s;
+genvar r;
+genvar d;
+genvar e;
 
-    // Region table
-    reg  [3:0]               region_used;
-    reg  [3:0]               region_hold;
-    reg  [7:0]               region_owner;
-    reg  [3:0]               region_job;
-    reg  [3:0]               region_read;
-    reg  [3:0]               region_dead;
-    reg  [3:0]               region_orphan;
-    reg  [3:0]               region_wr_seen;
-    reg  [3:0]               region_hd_seen;
-    reg  [3:0]               region_converged;
-    reg  [15:0]              region_number;
-    reg  [3:0]               region_held;
-    reg  [63:0]              region_held_sequence;
-    reg  [43:0]              region_held_length;
+// Table fields, flattened
 
-    // Detector job records, two for each detector
-    reg  [NUM_RECORDS-1:0]   record_valid;
-    reg  [NUM_RECORDS-1:0]   record_done;
-    reg  [2*NUM_RECORDS-1:0] record_slot;
-    reg  [3*NUM_RECORDS-1:0] record_generation;
+wire [NUM_SLOTS-1:0]      s_resident;
+wire [16*NUM_SLOTS-1:0]   s_number;
+wire [11*NUM_SLOTS-1:0]   s_len;
+wire [4*NUM_SLOTS-1:0]    s_limit;
+wire [24*NUM_SLOTS-1:0]   s_taps;
+wire [2*NUM_SLOTS-1:0]    s_apri_shift;
+wire [3*NUM_SLOTS-1:0]    s_ext_shift;
+wire [NUM_SLOTS-1:0]      s_closed;
+wire [4*NUM_SLOTS-1:0]    s_pass;
+wire [2*NUM_SLOTS-1:0]    s_phase;
+wire [11*NUM_SLOTS-1:0]   s_first;
+wire [11*NUM_SLOTS-1:0]   s_done;
+wire [16*NUM_SLOTS-1:0]   s_cycles;
+wire [NUM_SLOTS-1:0]      s_has_region;
+wire [2*NUM_SLOTS-1:0]    s_region;
+wire [13*NUM_SLOTS-1:0]   s_full_words;
+wire [11*NUM_SLOTS-1:0]   s_segment_count;
+wire [11*NUM_SLOTS-1:0]   s_remaining;
+wire [NUM_SLOTS-1:0]      s_ready_first;
+wire [NUM_SLOTS-1:0]      s_ready_later;
 
-    // Retire queue
-    reg  [191:0]             retire_header;
-    reg  [15:0]              retire_region;
-    reg  [7:0]               retire_has_region;
-    reg  [87:0]              retire_length;
-    reg  [2:0]               retire_head;
-    reg  [2:0]               retire_tail;
-    reg  [3:0]               retire_count;
-    reg                      retire_handed;
+wire [NUM_REGIONS-1:0]    r_resident;
+wire [2*NUM_REGIONS-1:0]  r_slot;
+wire [NUM_REGIONS-1:0]    r_job;
+wire [NUM_REGIONS-1:0]    r_dead;
+wire [NUM_REGIONS-1:0]    r_parked;
+wire [NUM_REGIONS-1:0]    r_wr_seen;
+wire [NUM_REGIONS-1:0]    r_hd_seen;
+wire [NUM_REGIONS-1:0]    r_conv;
+wire [NUM_REGIONS-1:0]    r_retiring;
+wire [4*NUM_REGIONS-1:0]  r_park_pass;
+wire [16*NUM_REGIONS-1:0] r_number;
+wire [11*NUM_REGIONS-1:0] r_len;
+wire [NUM_REGIONS-1:0]    r_free;
 
-    // Decoder stream and captured pulses
-    reg                      reading;
-    reg  [1:0]               reading_region;
-    reg                      kill;
-    reg                      drd_pending;
-    reg                      close_pending;
-    reg  [1:0]               close_slot_q;
-    reg                      close_short;
+wire [2*NUM_DET-1:0]      t_valid;
+wire [8*NUM_DET-1:0]      t_id;
+wire [4*NUM_DET-1:0]      t_slot;
+wire [22*NUM_DET-1:0]     t_count;
+wire [32*NUM_DET-1:0]     t_elapsed;
+wire [2*NUM_DET-1:0]      t_serial;
+wire [NUM_DET-1:0]        t_free;
 
-    // Values prepared from the tables
-    reg  [2:0]               first_ready;
-    reg  [2:0]               later_ready;
-    reg  [38:0]              need_next;
-    reg  [32:0]              segment_count;
-    reg  [2:0]               segment_last;
-    reg  [2:0]               victim;
-    reg  [2:0]               free_slot;
-    reg  [2:0]               queue_head;
-    reg  [2:0]               job_decided;
-    reg  [11:0]              job_number;
-    reg  [2:0]               job_converged;
-    reg  [3:0]               held_ready;
-    reg  [3:0]               complete_ready;
-    reg  [3:0]               finish_ready;
-    reg  [3:0]               free_region;
-    reg  [NUM_DET-1:0]       detector_ready;
-    reg                      wake;
+// Global state
 
-    // Action register
-    reg                      action_valid;
-    reg  [7:0]               action_kind;
-    reg  [1:0]               action_slot;
-    reg  [1:0]               action_new_slot;
-    reg  [1:0]               action_region;
-    reg  [2:0]               action_entry;
-    reg  [2:0]               action_state;
-    reg                      action_evict;
-    reg                      action_held;
-    reg                      action_truncate;
-    reg                      action_mark_closed;
-    reg                      action_live;
-    reg                      action_finish;
-    reg                      action_pass_done;
-    reg  [3:0]               action_job_number;
-    reg  [10:0]              action_count;
-    reg                      action_last;
-    reg                      action_retire;
-    reg  [23:0]              action_header;
-    reg  [1:0]               action_retire_region;
-    reg                      action_retire_has_region;
-    reg  [10:0]              action_retire_length;
-    reg                      settle;
-    reg                      allocated;
+reg  [8:0]             older;          // bit 3i+j: slot i started before slot j
+reg  [8:0]             queued_before;  // bit 3i+j: slot i's pass completed before slot j's
+reg                    streaming;
+reg  [1:0]             stream_slot;
+reg                    inflight;
+reg  [1:0]             inflight_region;
+reg                    inflight_decisions;
+reg                    inflight_converged;
+reg  [15:0]            next_number;
 
-    // Port registers
-    reg                      start_ready_q;
-    reg  [1:0]               start_slot_q;
-    reg  [NUM_DET-1:0]       job_valid_q;
-    reg  [3:0]               job_id_q;
-    reg  [1:0]               job_slot_q;
-    reg  [9:0]               job_first_q;
-    reg  [10:0]              job_count_q;
-    reg  [10:0]              job_sector_len_q;
-    reg                      job_apriori_q;
-    reg  [23:0]              job_taps_q;
-    reg  [1:0]               job_apri_shift_q;
-    reg  [2:0]               job_ext_shift_q;
-    reg  [2:0]               abort_slot_q;
-    reg                      djob_valid_q;
-    reg  [1:0]               djob_slot_q;
-    reg  [1:0]               djob_tag_q;
-    reg  [10:0]              djob_len_q;
-    reg                      ev_started_q;
-    reg                      ev_retired_q;
-    reg                      ev_pass_q;
-    reg                      ev_converged_q;
-    reg                      ev_evicted_q;
-    reg                      ev_truncated_q;
-    reg                      ev_retire_dropped_q;
-    reg  [15:0]              pass_cycles_q;
-    reg  [2:0]               busy_count_q;
-    reg  [15:0]              status_q;
+// pending events
+reg                    pend_close;
+reg  [1:0]             pend_close_slot;
+reg  [12:0]            pend_close_words;
+reg  [NUM_DET-1:0]     pend_done;
+reg  [4*NUM_DET-1:0]   pend_done_id;
+reg  [NUM_REGIONS-1:0] pend_hd;
+reg  [NUM_REGIONS-1:0] pend_hd_conv;
+reg  [NUM_REGIONS-1:0] pend_wr;
+reg                    pend_rdone;
 
-    // Decision of this cycle
-    reg  [7:0]               candidate;
-    reg  [7:0]               choice;
-    reg  [2:0]               dispatch_pick;
-    reg  [1:0]               dispatch_slot;
-    reg  [7:0]               detector_pick;
-    reg  [1:0]               detector_index;
-    reg  [2:0]               dispatch_entry;
-    reg  [1:0]               victim_slot;
-    reg  [1:0]               new_slot;
-    reg  [2:0]               victim_state;
-    reg                      victim_held;
-    reg  [1:0]               held_pick;
-    reg  [1:0]               complete_pick;
-    reg  [1:0]               complete_slot;
-    reg  [1:0]               read_slot;
-    reg  [2:0]               done_pick;
-    reg  [1:0]               done_slot;
-    reg  [1:0]               head_slot;
-    reg  [1:0]               issue_region;
-    reg                      close_live;
-    reg  [23:0]              evict_header;
+// registered views of the tables
+reg                    view_free;
+reg  [1:0]             view_free_slot;
+reg  [1:0]             view_oldest;
+reg                    view_head;
+reg  [1:0]             view_head_slot;
+reg                    view_region_ok;
+reg  [1:0]             view_region;
 
-    wire                     decide;
-    wire                     accept_dispatch;
-    wire                     accept_issue;
-    wire                     applying_close;
-    wire                     applying_read;
-    wire                     applying_start;
-    wire                     applying_held;
-    wire                     applying_complete;
-    wire                     applying_done;
-    wire                     applying_issue;
-    wire                     applying_dispatch;
-    wire                     abort_now;
-    wire                     retire_push;
-    wire                     retire_drop;
-    wire                     retire_pop;
-    wire [23:0]              head_header;
-    wire [1:0]               head_region;
-    wire                     head_has_region;
-    wire [2:0]               slot_resident;
-    wire [3:0]               busy_padded;
+// event processor
+reg  [5:0]             state;          // one-hot, so that each stage enable is a flop
+reg  [7:0]             ev;
+reg  [1:0]             ev_det;
+reg  [3:0]             ev_id;
+reg  [1:0]             ev_region;
+reg                    ev_conv;
+reg  [1:0]             ev_close_slot;
+reg  [12:0]            ev_close_words;
 
-    reg  [2:0]               active_sum;
+// Capture the event pulses
 
-    integer s;
+reg  [NUM_DET-1:0]     take_done;
+reg  [NUM_REGIONS-1:0] take_hd;
+reg  [NUM_REGIONS-1:0] take_wr;
+wire                   take_close;
+wire                   take_rdone;
+wire [NUM_REGIONS-1:0] hd_arrive;
+wire [NUM_REGIONS-1:0] wr_arrive;
+
+generate
+    for (r = 0; r < NUM_REGIONS; r = r + 1) begin : arrive
+        assign hd_arrive[r] = hd_last_valid & (hd_last_tag == r);
+        assign wr_arrive[r] = wr_last_valid & (wr_last_tag == r);
+    end
+endgenerate
+
+// Keep a pulse that arrives in the cycle that selects the previous one of
+// its source.
+always @(posedge clk) begin
+    if (rst) begin
+        pend_close <= 1'b0;
+    end else if (close_valid) begin
+        pend_close <= 1'b1;
+    end else if (take_close) begin
+        pend_close <= 1'b0;
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        pend_close_slot <= 2'd0;
+        pend_close_words <= 13'd0;
+    end else if (close_valid) begin
+        pend_close_slot <= close_slot;
+        pend_close_words <= close_words;
+    end
+end
+
+generate
+    for (d = 0; d < NUM_DET; d = d + 1) begin : done_capture
+        always @(posedge clk) begin
+            if (rst) begin
+                pend_done[d] <= 1'b0;
+                pend_done_id[4*d +: 4] <= 4'd0;
+            end else if (done_valid[d]) begin
+                pend_done[d] <= 1'b1;
+                pend_done_id[4*d +: 4] <= done_id[4*d +: 4];
+            end else if (take_done[d]) begin
+                pend_done[d] <= 1'b0;
+            end
+        end
+    end
+
+    for (r = 0; r < NUM_REGIONS; r = r + 1) begin : last_capture
+        always @(posedge clk) begin
+            if (rst) begin
+                pend_hd[r] <= 1'b0;
+                pend_hd_conv[r] <= 1'b0;
+            end else if (hd_arrive[r]) begin
+                pend_hd[r] <= 1'b1;
+                pend_hd_conv[r] <= hd_converged;
+            end else if (take_hd[r]) begin
+                pend_hd[r] <= 1'b0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst) begin
+                pend_wr[r] <= 1'b0;
+            end else if (wr_arrive[r]) begin
+                pend_wr[r] <= 1'b1;
+            end else if (take_wr[r]) begin
+                pend_wr[r] <= 1'b0;
+            end
+        end
+    end
+endgenerate
+
+always @(posedge clk) begin
+    if (rst) begin
+        pend_rdone <= 1'b0;
+    end else if (rjob_done) begin
+        pend_rdone <= 1'b1;
+    end else if (take_rdone) begin
+        pend_rdone <= 1'b0;
+    end
+end
+
+// Register views of the tables
+
+reg  [NUM_SLOTS-1:0]   oldest_hot;
+reg  [NUM_SLOTS-1:0]   head_hot;
+reg  [NUM_SLOTS-1:0]   queued;
+reg  [1:0]             free_slot;
+reg                    free_any;
+reg  [1:0]             oldest_slot;
+reg  [1:0]             head_slot;
+reg                    head_any;
+reg  [1:0]             free_region;
+reg                    free_region_any;
+
+always @(*) begin : order_views
+    integer i;
     integer j;
-    integer r;
-    integer e;
-    integer d;
 
-    // Pick the first set bit
-    function [7:0] first_one;
-        input [7:0] set;
-        integer i;
-        reg     found;
-        begin
-            found = 1'b0;
-            for (i = 0; i < 8; i = i + 1) begin
-                first_one[i] = set[i] & ~found;
-                found = found | set[i];
+    for (i = 0; i < NUM_SLOTS; i = i + 1) begin
+        queued[i] = s_resident[i] & (s_phase[2*i +: 2] == PHASE_QUEUED);
+    end
+    for (i = 0; i < NUM_SLOTS; i = i + 1) begin
+        oldest_hot[i] = s_resident[i];
+        head_hot[i] = queued[i];
+        for (j = 0; j < NUM_SLOTS; j = j + 1) begin
+            if (j != i) begin
+                oldest_hot[i] = oldest_hot[i] & (~s_resident[j] | older[3*i+j]);
+                head_hot[i] = head_hot[i] & (~queued[j] | queued_before[3*i+j]);
             end
         end
-    endfunction
+    end
+end
 
-    // Encode a one-hot set
-    function [2:0] index_of;
-        input [7:0] onehot;
-        begin
-            index_of[0] = onehot[1] | onehot[3] | onehot[5] | onehot[7];
-            index_of[1] = onehot[2] | onehot[3] | onehot[6] | onehot[7];
-            index_of[2] = onehot[4] | onehot[5] | onehot[6] | onehot[7];
+always @(*) begin : first_free
+    integer i;
+
+    free_any = ~&s_resident;
+    free_slot = 2'd0;
+    oldest_slot = 2'd0;
+    head_slot = 2'd0;
+    head_any = |queued;
+    for (i = NUM_SLOTS - 1; i >= 0; i = i - 1) begin
+        if (~s_resident[i]) begin
+            free_slot = i[1:0];
         end
-    endfunction
+        if (oldest_hot[i]) begin
+            oldest_slot = i[1:0];
+        end
+        if (head_hot[i]) begin
+            head_slot = i[1:0];
+        end
+    end
+    free_region_any = |r_free;
+    free_region = 2'd0;
+    for (i = NUM_REGIONS - 1; i >= 0; i = i - 1) begin
+        if (r_free[i]) begin
+            free_region = i[1:0];
+        end
+    end
+end
 
-    // Pick the oldest slot of a set
-    function [2:0] oldest;
-        input [2:0] set;
-        input [8:0] older;
-        integer a;
-        integer b;
-        reg     hit;
-        begin
-            for (a = 0; a < 3; a = a + 1) begin
-                hit = set[a];
-                for (b = 0; b < 3; b = b + 1) begin
-                    if (b != a && set[b] && !older[3*a + b]) begin
-                        hit = 1'b0;
-                    end
-                end
-                oldest[a] = hit;
+always @(posedge clk) begin
+    if (rst) begin
+        view_free <= 1'b1;
+        view_free_slot <= 2'd0;
+        view_oldest <= 2'd0;
+        view_head <= 1'b0;
+        view_head_slot <= 2'd0;
+        view_region_ok <= 1'b0;
+        view_region <= 2'd0;
+    end else begin
+        view_free <= free_any;
+        view_free_slot <= free_slot;
+        view_oldest <= oldest_slot;
+        view_head <= head_any;
+        view_head_slot <= head_slot;
+        view_region_ok <= head_any & (s_has_region[head_slot] | free_region_any);
+        view_region <= s_has_region[head_slot] ? s_region[2*head_slot +: 2] : free_region;
+    end
+end
+
+// Select an event, highest priority first
+
+wire                   job_pending;
+wire [NUM_DET-1:0]     det_available;
+reg  [1:0]             pick_done;
+reg  [1:0]             pick_det;
+reg  [1:0]             pick_hd;
+reg  [1:0]             pick_wr;
+reg  [7:0]             want;
+reg  [7:0]             chosen;
+
+assign job_pending = |(s_ready_first | s_ready_later);
+assign det_available = job_ready & t_free;
+
+always @(*) begin : pick_sources
+    integer i;
+
+    pick_done = 2'd0;
+    pick_det = 2'd0;
+    for (i = NUM_DET - 1; i >= 0; i = i - 1) begin
+        if (pend_done[i]) begin
+            pick_done = i[1:0];
+        end
+        if (det_available[i]) begin
+            pick_det = i[1:0];
+        end
+    end
+    pick_hd = 2'd0;
+    pick_wr = 2'd0;
+    for (i = NUM_REGIONS - 1; i >= 0; i = i - 1) begin
+        if (pend_hd[i]) begin
+            pick_hd = i[1:0];
+        end
+        if (pend_wr[i]) begin
+            pick_wr = i[1:0];
+        end
+    end
+end
+
+// The writer closes a sector before it asks for the next slot, so a start
+// waits for a close of the same cycle.
+always @(*) begin : event_priority
+    integer i;
+
+    want[EV_CLOSE] = pend_close;
+    want[EV_START] = start_valid & ~close_valid & ~pend_close;
+    want[EV_DONE] = |pend_done;
+    want[EV_HD] = |pend_hd;
+    want[EV_WR] = |pend_wr;
+    want[EV_RDONE] = pend_rdone;
+    want[EV_DJOB] = view_head & view_region_ok & ~streaming & djob_ready;
+    want[EV_DISPATCH] = job_pending & (|det_available);
+    chosen = 8'd0;
+    for (i = 7; i >= 0; i = i - 1) begin
+        if (want[i]) begin
+            chosen = 8'd0;
+            chosen[i] = 1'b1;
+        end
+    end
+    if (~state[STATE_SELECT]) begin
+        chosen = 8'd0;
+    end
+end
+
+assign take_close = chosen[EV_CLOSE];
+assign take_rdone = chosen[EV_RDONE];
+
+always @(*) begin
+    take_done = {NUM_DET{1'b0}};
+    take_hd = {NUM_REGIONS{1'b0}};
+    take_wr = {NUM_REGIONS{1'b0}};
+    take_done[pick_done] = chosen[EV_DONE];
+    take_hd[pick_hd] = chosen[EV_HD];
+    take_wr[pick_wr] = chosen[EV_WR];
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        ev <= 8'd0;
+        ev_det <= 2'd0;
+        ev_id <= 4'd0;
+        ev_region <= 2'd0;
+        ev_conv <= 1'b0;
+        ev_close_slot <= 2'd0;
+        ev_close_words <= 13'd0;
+    end else if (state[STATE_SELECT]) begin
+        ev <= chosen;
+        ev_det <= chosen[EV_DONE] ? pick_done : pick_det;
+        ev_id <= pend_done_id[4*pick_done +: 4];
+        ev_region <= chosen[EV_HD] ? pick_hd : pick_wr;
+        ev_conv <= pend_hd_conv[pick_hd];
+        ev_close_slot <= pend_close_slot;
+        ev_close_words <= pend_close_words;
+    end
+end
+
+// One event at a time: select, index, fetch, decide, write, settle. The
+// settle cycle lets the views, two cycles deep, catch up with the write
+// before the next index cycle reads them.
+always @(posedge clk) begin
+    if (rst) begin
+        state <= 6'd1 << STATE_SELECT;
+    end else if (~state[STATE_SELECT] | (|chosen)) begin
+        state <= {state[STATE_SETTLE-1:0], state[STATE_SETTLE]};
+    end
+end
+
+// Find the slot, region and job of the event
+
+reg  [NUM_SLOTS-1:0]   ready_set;
+reg  [NUM_SLOTS-1:0]   candidate_hot;
+reg  [1:0]             candidate;
+reg                    candidate_any;
+reg                    match_first;
+reg                    match_second;
+reg                    entry_match;
+reg                    entry_pick;
+reg  [1:0]             entry_slot;
+reg  [1:0]             fetch_slot;
+reg  [1:0]             fetch_region;
+reg                    fetch_valid;
+
+// Pick first-pass segments before later ones, oldest sector first
+always @(*) begin : candidate_pick
+    integer i;
+    integer j;
+
+    ready_set = (|s_ready_first) ? s_ready_first : s_ready_later;
+    candidate_any = |ready_set;
+    for (i = 0; i < NUM_SLOTS; i = i + 1) begin
+        candidate_hot[i] = ready_set[i];
+        for (j = 0; j < NUM_SLOTS; j = j + 1) begin
+            if (j != i) begin
+                candidate_hot[i] = candidate_hot[i] & ~(ready_set[j] & older[3*j+i]);
             end
         end
-    endfunction
-
-    genvar g;
-
-    generate
-        for (g = 0; g < 3; g = g + 1) begin : gen_resident
-            assign slot_resident[g] = slot_state[3*g +: 3] != SLOT_FREE;
-        end
-    endgenerate
-
-    // Capture the closes and the end of each stream
-    always @(posedge clk) begin
-        if (rst) begin
-            close_pending <= 1'b0;
-        end else if (close_valid) begin
-            close_pending <= 1'b1;
-        end else if (applying_close) begin
-            close_pending <= 1'b0;
+    end
+    candidate = 2'd0;
+    for (i = NUM_SLOTS - 1; i >= 0; i = i - 1) begin
+        if (candidate_hot[i]) begin
+            candidate = i[1:0];
         end
     end
+end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            close_slot_q <= 2'd0;
-            close_short <= 1'b0;
-        end else if (close_valid) begin
-            close_slot_q <= close_slot;
-            close_short <= close_words < slot_words[13*close_slot +: 13];
-        end
+// A done that matches no held job belongs to an aborted job and is ignored.
+always @(*) begin
+    match_first = t_valid[2*ev_det] & (t_id[8*ev_det +: 4] == ev_id);
+    match_second = t_valid[2*ev_det+1] & (t_id[8*ev_det+4 +: 4] == ev_id);
+    entry_match = match_first | match_second;
+    entry_pick = ~match_first;
+    entry_slot = t_slot[4*ev_det+2*entry_pick +: 2];
+end
+
+always @(*) begin
+    fetch_valid = 1'b1;
+    fetch_slot = ev_close_slot;
+    fetch_region = ev_region;
+    if (ev[EV_START]) begin
+        fetch_slot = view_free ? view_free_slot : view_oldest;
     end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            drd_pending <= 1'b0;
-        end else if (drd_done) begin
-            drd_pending <= 1'b1;
-        end else if (applying_read) begin
-            drd_pending <= 1'b0;
-        end
+    if (ev[EV_START] | ev[EV_CLOSE]) begin
+        fetch_region = s_region[2*fetch_slot +: 2];
     end
+    if (ev[EV_DONE]) begin
+        fetch_valid = entry_match;
+        fetch_slot = entry_slot;
+    end
+    if (ev[EV_HD] | ev[EV_WR]) begin
+        fetch_slot = r_slot[2*ev_region +: 2];
+    end
+    if (ev[EV_RDONE]) begin
+        fetch_valid = inflight;
+        fetch_region = inflight_region;
+    end
+    if (ev[EV_DJOB]) begin
+        fetch_valid = view_head & view_region_ok;
+        fetch_slot = view_head_slot;
+        fetch_region = view_region;
+    end
+    if (ev[EV_DISPATCH]) begin
+        fetch_valid = candidate_any;
+        fetch_slot = candidate;
+    end
+end
 
-    // Prepare the slot values for the next decision
-    always @(posedge clk) begin
-        if (rst) begin
-            first_ready <= 3'b000;
-            later_ready <= 3'b000;
-            job_decided <= 3'b000;
+reg                    op_valid;
+reg                    op_alloc;
+reg  [1:0]             op_slot;
+reg  [1:0]             op_region;
+reg                    op_entry;
+reg                    op_stream;
+
+always @(posedge clk) begin
+    if (rst) begin
+        op_valid <= 1'b0;
+        op_alloc <= 1'b0;
+        op_slot <= 2'd0;
+        op_region <= 2'd0;
+        op_entry <= 1'b0;
+        op_stream <= 1'b0;
+    end else if (state[STATE_INDEX]) begin
+        op_valid <= fetch_valid;
+        op_alloc <= view_free;
+        op_slot <= fetch_slot;
+        op_region <= fetch_region;
+        op_entry <= entry_pick;
+        op_stream <= stream_slot == fetch_slot;
+    end
+end
+
+// Fetch the operands of the event
+
+reg                    op_s_resident;
+reg  [15:0]            op_s_number;
+reg  [10:0]            op_s_len;
+reg  [3:0]             op_s_limit;
+reg  [23:0]            op_s_taps;
+reg  [1:0]             op_s_apri_shift;
+reg  [2:0]             op_s_ext_shift;
+reg                    op_s_closed;
+reg  [3:0]             op_s_pass;
+reg  [1:0]             op_s_phase;
+reg  [10:0]            op_s_first;
+reg  [10:0]            op_s_done;
+reg  [15:0]            op_s_cycles;
+reg                    op_s_has_region;
+reg  [1:0]             op_s_region;
+reg  [12:0]            op_s_full_words;
+reg  [10:0]            op_s_segment_count;
+reg  [10:0]            op_s_remaining;
+reg                    op_r_resident;
+reg  [1:0]             op_r_slot;
+reg                    op_r_job;
+reg                    op_r_dead;
+reg                    op_r_parked;
+reg                    op_r_wr_seen;
+reg                    op_r_hd_seen;
+reg                    op_r_conv;
+reg                    op_r_retiring;
+reg  [3:0]             op_r_park_pass;
+reg  [15:0]            op_r_number;
+reg  [10:0]            op_r_len;
+reg  [10:0]            op_e_count;
+reg  [15:0]            op_e_elapsed;
+reg  [1:0]             op_serial;
+
+always @(posedge clk) begin
+    if (rst) begin
+        op_s_resident <= 1'b0;
+        op_s_number <= 16'd0;
+        op_s_len <= 11'd0;
+        op_s_limit <= 4'd0;
+        op_s_taps <= 24'd0;
+        op_s_apri_shift <= 2'd0;
+        op_s_ext_shift <= 3'd0;
+        op_s_closed <= 1'b0;
+        op_s_pass <= 4'd0;
+        op_s_phase <= PHASE_DETECT;
+        op_s_first <= 11'd0;
+        op_s_done <= 11'd0;
+        op_s_cycles <= 16'd0;
+        op_s_has_region <= 1'b0;
+        op_s_region <= 2'd0;
+        op_s_full_words <= 13'd0;
+        op_s_segment_count <= 11'd0;
+        op_s_remaining <= 11'd0;
+        op_r_resident <= 1'b0;
+        op_r_slot <= 2'd0;
+        op_r_job <= 1'b0;
+        op_r_dead <= 1'b0;
+        op_r_parked <= 1'b0;
+        op_r_wr_seen <= 1'b0;
+        op_r_hd_seen <= 1'b0;
+        op_r_conv <= 1'b0;
+        op_r_retiring <= 1'b0;
+        op_r_park_pass <= 4'd0;
+        op_r_number <= 16'd0;
+        op_r_len <= 11'd0;
+        op_e_count <= 11'd0;
+        op_e_elapsed <= 16'd0;
+        op_serial <= 2'd0;
+    end else if (state[STATE_FETCH]) begin
+        op_s_resident <= s_resident[op_slot];
+        op_s_number <= s_number[16*op_slot +: 16];
+        op_s_len <= s_len[11*op_slot +: 11];
+        op_s_limit <= s_limit[4*op_slot +: 4];
+        op_s_taps <= s_taps[24*op_slot +: 24];
+        op_s_apri_shift <= s_apri_shift[2*op_slot +: 2];
+        op_s_ext_shift <= s_ext_shift[3*op_slot +: 3];
+        op_s_closed <= s_closed[op_slot];
+        op_s_pass <= s_pass[4*op_slot +: 4];
+        op_s_phase <= s_phase[2*op_slot +: 2];
+        op_s_first <= s_first[11*op_slot +: 11];
+        op_s_done <= s_done[11*op_slot +: 11];
+        op_s_cycles <= s_cycles[16*op_slot +: 16];
+        op_s_has_region <= s_has_region[op_slot];
+        op_s_region <= s_region[2*op_slot +: 2];
+        op_s_full_words <= s_full_words[13*op_slot +: 13];
+        op_s_segment_count <= s_segment_count[11*op_slot +: 11];
+        op_s_remaining <= s_remaining[11*op_slot +: 11];
+        op_r_resident <= r_resident[op_region];
+        op_r_slot <= r_slot[2*op_region +: 2];
+        op_r_job <= r_job[op_region];
+        op_r_dead <= r_dead[op_region];
+        op_r_parked <= r_parked[op_region];
+        op_r_wr_seen <= r_wr_seen[op_region];
+        op_r_hd_seen <= r_hd_seen[op_region];
+        op_r_conv <= r_conv[op_region];
+        op_r_retiring <= r_retiring[op_region];
+        op_r_park_pass <= r_park_pass[4*op_region +: 4];
+        op_r_number <= r_number[16*op_region +: 16];
+        op_r_len <= r_len[11*op_region +: 11];
+        op_e_count <= t_count[22*ev_det+11*op_entry +: 11];
+        op_e_elapsed <= t_elapsed[32*ev_det+16*op_entry +: 16];
+        op_serial <= t_serial[2*ev_det +: 2];
+    end
+end
+
+// Decide the writes of the event
+
+reg                    d_slot_update;
+reg                    d_slot_alloc;
+reg                    d_resident;
+reg                    d_closed;
+reg  [3:0]             d_pass;
+reg  [1:0]             d_phase;
+reg  [10:0]            d_first;
+reg  [10:0]            d_done;
+reg  [15:0]            d_cycles;
+reg                    d_has_region;
+reg  [1:0]             d_region;
+reg                    d_region_update;
+reg                    d_region_alloc;
+reg                    d_r_resident;
+reg  [1:0]             d_r_slot;
+reg                    d_r_job;
+reg                    d_r_wr_seen;
+reg                    d_r_hd_seen;
+reg                    d_r_conv;
+reg                    d_r_retiring;
+reg  [3:0]             d_r_park_pass;
+reg                    d_r_dead_taken;
+reg                    d_r_parked_taken;
+reg                    d_r_dead_killed;
+reg                    d_r_parked_killed;
+reg                    d_retire_taken;
+reg  [23:0]            d_header_taken;
+reg                    d_retire_killed;
+reg  [23:0]            d_header_killed;
+reg  [1:0]             d_retire_region;
+reg  [10:0]            d_retire_len;
+reg                    d_alternative;
+reg                    d_abort;
+reg                    d_start;
+reg                    d_job;
+reg                    d_djob;
+reg                    d_stream;
+reg                    d_queue;
+reg                    d_entry_remove;
+reg                    d_inflight_clear;
+reg                    d_started;
+reg                    d_pass_done;
+reg                    d_evicted;
+reg                    d_truncated;
+reg                    d_retired;
+reg                    d_converged;
+
+wire [23:0]            header_last;
+wire [23:0]            header_evicted_job;
+wire [23:0]            header_parked;
+wire [23:0]            header_truncated;
+wire [10:0]            done_sum;
+wire [16:0]            cycles_sum;
+wire [15:0]            cycles_pass;
+wire                   pass_complete;
+wire                   job_final_hd;
+wire                   job_final_wr;
+wire                   both_hd;
+wire                   both_wr;
+
+// Form the retire headers of evicted and truncated sectors:
+// {error, decisions, evicted, converged, passes, number}
+assign header_last = (op_s_pass != 4'd1) ? {4'b0110, op_s_pass - 4'd1, op_s_number} : {4'b0010, 4'd0, op_s_number};
+assign header_evicted_job = {3'b011, op_r_conv, op_s_pass, op_s_number};
+assign header_parked = {3'b011, ev_conv, op_r_park_pass, op_r_number};
+assign header_truncated = {4'b1000, 4'd0, op_s_number};
+
+assign done_sum = op_s_done + op_e_count;
+assign cycles_sum = {1'b0, op_s_cycles} + {1'b0, op_e_elapsed};
+assign cycles_pass = cycles_sum[16] ? 16'hFFFF : cycles_sum[15:0];
+assign pass_complete = (op_e_count == op_s_remaining);
+
+// A job is complete when both lasts have arrived.
+assign both_hd = op_r_job & op_r_wr_seen;
+assign both_wr = op_r_job & op_r_hd_seen;
+assign job_final_hd = ev_conv | (op_s_pass == op_s_limit);
+assign job_final_wr = op_r_conv | (op_s_pass == op_s_limit);
+
+always @(*) begin
+    d_slot_update = 1'b0;
+    d_slot_alloc = 1'b0;
+    d_resident = op_s_resident;
+    d_closed = op_s_closed;
+    d_pass = op_s_pass;
+    d_phase = op_s_phase;
+    d_first = op_s_first;
+    d_done = op_s_done;
+    d_cycles = op_s_cycles;
+    d_has_region = op_s_has_region;
+    d_region = op_s_region;
+    d_region_update = 1'b0;
+    d_region_alloc = 1'b0;
+    d_r_resident = op_r_resident;
+    d_r_slot = op_r_slot;
+    d_r_job = op_r_job;
+    d_r_wr_seen = op_r_wr_seen;
+    d_r_hd_seen = op_r_hd_seen;
+    d_r_conv = op_r_conv;
+    d_r_retiring = op_r_retiring;
+    d_r_park_pass = op_r_park_pass;
+    d_r_dead_taken = op_r_dead;
+    d_r_parked_taken = op_r_parked;
+    d_r_dead_killed = op_r_dead;
+    d_r_parked_killed = op_r_parked;
+    d_retire_taken = 1'b0;
+    d_header_taken = header_evicted_job;
+    d_retire_killed = 1'b0;
+    d_header_killed = header_last;
+    d_retire_region = op_region;
+    d_retire_len = op_s_len;
+    d_alternative = 1'b0;
+    d_abort = 1'b0;
+    d_start = 1'b0;
+    d_job = 1'b0;
+    d_djob = 1'b0;
+    d_stream = 1'b0;
+    d_queue = 1'b0;
+    d_entry_remove = 1'b0;
+    d_inflight_clear = 1'b0;
+    d_started = 1'b0;
+    d_pass_done = 1'b0;
+    d_evicted = 1'b0;
+    d_truncated = 1'b0;
+    d_retired = 1'b0;
+    d_converged = 1'b0;
+
+    // sector closed: complete, or truncated and retired at once
+    if (ev[EV_CLOSE] & op_s_resident) begin
+        d_slot_update = 1'b1;
+        if (ev_close_words == op_s_full_words) begin
+            d_closed = 1'b1;
         end else begin
-            for (s = 0; s < 3; s = s + 1) begin
-                first_ready[s] <= (slot_state[3*s +: 3] == SLOT_DETECT) & (slot_passes[4*s +: 4] == 4'd0) &
-                                  ~slot_dispatched[s] &
-                                  (slot_closed[s] | (slot_stored[13*s +: 13] >= slot_need[13*s +: 13]));
-                later_ready[s] <= (slot_state[3*s +: 3] == SLOT_DETECT) & (slot_passes[4*s +: 4] != 4'd0) &
-                                  ~slot_dispatched[s];
-                job_decided[s] <= region_hd_seen[slot_region[2*s +: 2]];
-            end
+            d_resident = 1'b0;
+            d_abort = 1'b1;
+            d_truncated = 1'b1;
+            d_retire_taken = 1'b1;
+            d_header_taken = header_truncated;
         end
     end
 
-    always @(posedge clk) begin
-        for (s = 0; s < 3; s = s + 1) begin
-            if ({1'b0, slot_need[13*s +: 13]} + {1'b0, slot_segment_words[13*s +: 13]} > {1'b0, slot_words[13*s +: 13]}) begin
-                need_next[13*s +: 13] <= slot_words[13*s +: 13];
+    // sector start: take a free slot, or evict the oldest sector
+    if (ev[EV_START] & op_alloc) begin
+        d_slot_update = 1'b1;
+        d_slot_alloc = 1'b1;
+        d_resident = 1'b1;
+        d_closed = 1'b0;
+        d_pass = 4'd1;
+        d_phase = PHASE_DETECT;
+        d_first = 11'd0;
+        d_done = 11'd0;
+        d_cycles = 16'd0;
+        d_has_region = 1'b0;
+        d_region = 2'd0;
+        d_start = 1'b1;
+        d_started = 1'b1;
+    end
+
+    if (ev[EV_START] & ~op_alloc) begin
+        d_slot_update = 1'b1;
+        d_resident = 1'b0;
+        d_abort = 1'b1;
+        d_evicted = 1'b1;
+        d_region_update = op_s_has_region;
+        d_r_resident = 1'b0;
+        d_retire_region = op_s_region;
+        d_retire_taken = 1'b1;
+        d_header_taken = header_last;
+        if (op_s_phase == PHASE_DECODE) begin
+            d_alternative = op_stream & streaming;
+            d_retire_taken = op_r_hd_seen;
+            d_header_taken = header_evicted_job;
+            d_r_parked_taken = ~op_r_hd_seen;
+            d_r_park_pass = op_s_pass;
+            d_retire_killed = 1'b1;
+            d_header_killed = header_last;
+            d_r_dead_killed = 1'b1;
+            d_r_parked_killed = 1'b0;
+        end
+    end
+
+    // segment done: count its windows and cycles, queue a complete pass
+    if (ev[EV_DONE] & op_valid) begin
+        d_slot_update = 1'b1;
+        d_entry_remove = 1'b1;
+        d_done = done_sum;
+        d_cycles = cycles_pass;
+        if (pass_complete) begin
+            d_phase = PHASE_QUEUED;
+            d_cycles = 16'd0;
+            d_queue = 1'b1;
+            d_pass_done = 1'b1;
+        end
+    end
+
+    // dec_hd_last: retire a parked sector, complete the job
+    if (ev[EV_HD] & op_r_job) begin
+        d_region_update = 1'b1;
+        d_r_hd_seen = 1'b1;
+        d_r_conv = ev_conv;
+        d_retire_len = op_r_len;
+        if (op_r_parked) begin
+            d_r_parked_taken = 1'b0;
+            d_retire_taken = 1'b1;
+            d_header_taken = header_parked;
+        end
+        if (both_hd) begin
+            d_r_job = 1'b0;
+            d_r_wr_seen = 1'b0;
+            d_r_hd_seen = 1'b0;
+            d_r_dead_taken = 1'b0;
+        end
+        if (both_hd & op_r_resident) begin
+            d_slot_update = 1'b1;
+            if (job_final_hd) begin
+                d_resident = 1'b0;
+                d_r_resident = 1'b0;
+                d_retire_taken = 1'b1;
+                d_header_taken = {3'b010, ev_conv, op_s_pass, op_s_number};
             end else begin
-                need_next[13*s +: 13] <= slot_need[13*s +: 13] + slot_segment_words[13*s +: 13];
+                d_pass = op_s_pass + 4'd1;
+                d_phase = PHASE_DETECT;
+                d_first = 11'd0;
+                d_done = 11'd0;
             end
-            if (slot_segment[11*s +: 11] < slot_rest[11*s +: 11]) begin
-                segment_count[11*s +: 11] <= slot_segment[11*s +: 11];
+        end
+    end
+
+    // dec_wr_last: complete the job
+    if (ev[EV_WR] & op_r_job) begin
+        d_region_update = 1'b1;
+        d_r_wr_seen = 1'b1;
+        if (both_wr) begin
+            d_r_job = 1'b0;
+            d_r_wr_seen = 1'b0;
+            d_r_hd_seen = 1'b0;
+            d_r_dead_taken = 1'b0;
+        end
+        if (both_wr & op_r_resident) begin
+            d_slot_update = 1'b1;
+            if (job_final_wr) begin
+                d_resident = 1'b0;
+                d_r_resident = 1'b0;
+                d_retire_taken = 1'b1;
+                d_header_taken = {3'b010, op_r_conv, op_s_pass, op_s_number};
             end else begin
-                segment_count[11*s +: 11] <= slot_rest[11*s +: 11];
-            end
-            segment_last[s] <= slot_segment[11*s +: 11] >= slot_rest[11*s +: 11];
-            job_number[4*s +: 4] <= region_number[4*slot_region[2*s +: 2] +: 4];
-            job_converged[s] <= region_converged[slot_region[2*s +: 2]];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            victim <= 3'b000;
-            free_slot <= 3'b000;
-            queue_head <= 3'b000;
-        end else begin
-            victim <= oldest(slot_resident, slot_older);
-            free_slot <= first_one({5'd0, ~slot_resident});
-            queue_head <= oldest(slot_queued, queue_older);
-        end
-    end
-
-    // Prepare the region values for the next decision
-    always @(posedge clk) begin
-        if (rst) begin
-            held_ready <= 4'b0000;
-            complete_ready <= 4'b0000;
-            free_region <= 4'b0000;
-        end else begin
-            held_ready <= region_held & region_hd_seen;
-            complete_ready <= region_job & region_read & region_wr_seen & region_hd_seen & ~region_held;
-            free_region <= first_one({4'd0, ~region_used});
-        end
-    end
-
-    always @(posedge clk) begin
-        for (r = 0; r < 4; r = r + 1) begin
-            finish_ready[r] <= region_converged[r] |
-                               (region_number[4*r +: 4] >= slot_pass_limit[4*region_owner[2*r +: 2] +: 4]);
-        end
-    end
-
-    // Note the detectors that can take a job
-    always @(posedge clk) begin
-        if (rst) begin
-            detector_ready <= {NUM_DET{1'b0}};
-            wake <= 1'b0;
-        end else begin
-            for (d = 0; d < NUM_DET; d = d + 1) begin
-                detector_ready[d] <= job_ready[d] & ~job_valid_q[d] & ~(record_valid[2*d] & record_valid[2*d + 1]);
-            end
-            wake <= |(first_ready | later_ready);
-        end
-    end
-
-    // Decide one action at a time from settled tables
-    // Prepared values lag the tables by a cycle, so a decision waits one
-    // cycle after each apply, and two after a slot is taken.
-    assign decide = ~action_valid & ~settle & ~start_ready_q & ~allocated;
-
-    always @* begin
-        candidate = 8'd0;
-        candidate[ACT_CLOSE] = close_pending;
-        candidate[ACT_READ] = drd_pending;
-        candidate[ACT_START] = start_valid;
-        candidate[ACT_HELD] = |held_ready;
-        candidate[ACT_COMPLETE] = |complete_ready;
-        candidate[ACT_DONE] = |record_done;
-        candidate[ACT_ISSUE] = (|queue_head) & ~reading & djob_ready & ((|(slot_has_region & queue_head)) | (|free_region));
-        candidate[ACT_DISPATCH] = (|(first_ready | later_ready)) & (|detector_ready);
-        choice = first_one(candidate) & {8{decide}};
-    end
-
-    // Select the operands of each action
-    always @* begin
-        close_live = (slot_state[3*close_slot_q +: 3] == SLOT_DETECT) & ~slot_closed[close_slot_q];
-
-        victim_slot = index_of({5'd0, victim});
-        new_slot = (|free_slot) ? index_of({5'd0, free_slot}) : victim_slot;
-        victim_state = slot_state[3*victim_slot +: 3];
-        victim_held = (victim_state == SLOT_DECODING) & ~job_decided[victim_slot];
-        if (victim_state == SLOT_DECODING) begin
-            evict_header = {3'b011, job_converged[victim_slot], job_number[4*victim_slot +: 4],
-                            slot_sequence[16*victim_slot +: 16]};
-        end else begin
-            evict_header = {1'b0, slot_passes[4*victim_slot +: 4] != 4'd0, 2'b10, slot_passes[4*victim_slot +: 4],
-                            slot_sequence[16*victim_slot +: 16]};
-        end
-
-        held_pick = index_of({4'd0, first_one({4'd0, held_ready})});
-        complete_pick = index_of({4'd0, first_one({4'd0, complete_ready})});
-        complete_slot = region_owner[2*complete_pick +: 2];
-        read_slot = region_owner[2*reading_region +: 2];
-        done_pick = index_of(first_one({{(8 - NUM_RECORDS){1'b0}}, record_done}));
-        done_slot = record_slot[2*done_pick +: 2];
-        head_slot = index_of({5'd0, queue_head});
-        issue_region = slot_has_region[head_slot] ? slot_region[2*head_slot +: 2] : index_of({4'd0, free_region});
-
-        if (|first_ready) begin
-            dispatch_pick = oldest(first_ready, slot_older);
-        end else begin
-            dispatch_pick = oldest(later_ready, slot_older);
-        end
-        dispatch_slot = index_of({5'd0, dispatch_pick});
-        detector_pick = first_one({{(8 - NUM_DET){1'b0}}, detector_ready});
-        detector_index = index_of(detector_pick);
-        dispatch_entry = {detector_index, record_valid[2*detector_index]};
-    end
-
-    // Load the action register
-    always @(posedge clk) begin
-        if (rst) begin
-            action_valid <= 1'b0;
-            action_kind <= 8'd0;
-            settle <= 1'b0;
-            allocated <= 1'b0;
-        end else begin
-            action_valid <= |choice;
-            action_kind <= choice;
-            settle <= action_valid;
-            allocated <= start_ready_q;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (|choice) begin
-            action_slot <= 2'd0;
-            action_new_slot <= new_slot;
-            action_region <= 2'd0;
-            action_entry <= 3'd0;
-            action_state <= victim_state;
-            action_evict <= ~(|free_slot);
-            action_held <= 1'b0;
-            action_truncate <= 1'b0;
-            action_mark_closed <= 1'b0;
-            action_live <= 1'b0;
-            action_finish <= 1'b0;
-            action_pass_done <= 1'b0;
-            action_job_number <= 4'd0;
-            action_count <= segment_count[11*dispatch_slot +: 11];
-            action_last <= segment_last[dispatch_slot];
-            action_retire <= 1'b0;
-            action_header <= 24'd0;
-            action_retire_region <= 2'd0;
-            action_retire_has_region <= 1'b0;
-            action_retire_length <= 11'd0;
-
-            // Close: mark the sector complete, or retire it with the error bit
-            if (choice[ACT_CLOSE]) begin
-                action_slot <= close_slot_q;
-                action_truncate <= close_live & close_short;
-                action_mark_closed <= close_live & ~close_short;
-                action_retire <= close_live & close_short;
-                action_header <= {8'h80, slot_sequence[16*close_slot_q +: 16]};
-            end
-
-            // End of dec_rd: the job is with the decoder
-            if (choice[ACT_READ]) begin
-                action_slot <= read_slot;
-                action_region <= reading_region;
-                action_live <= ~region_dead[reading_region];
-            end
-
-            // Start: evict the oldest sector when no slot is free
-            if (choice[ACT_START]) begin
-                action_slot <= victim_slot;
-                action_region <= slot_region[2*victim_slot +: 2];
-                action_held <= victim_held & ~(|free_slot);
-                action_retire <= ~victim_held & ~(|free_slot);
-                action_header <= evict_header;
-                action_retire_region <= slot_region[2*victim_slot +: 2];
-                action_retire_has_region <= slot_has_region[victim_slot];
-                action_retire_length <= slot_length[11*victim_slot +: 11];
-            end
-
-            // Decisions of an evicted sector's job have arrived
-            if (choice[ACT_HELD]) begin
-                action_region <= held_pick;
-                action_retire <= 1'b1;
-                action_header <= {3'b011, region_converged[held_pick], region_number[4*held_pick +: 4],
-                               region_held_sequence[16*held_pick +: 16]};
-                action_retire_region <= held_pick;
-                action_retire_has_region <= 1'b1;
-                action_retire_length <= region_held_length[11*held_pick +: 11];
-            end
-
-            // Both return streams of a job have ended
-            if (choice[ACT_COMPLETE]) begin
-                action_slot <= complete_slot;
-                action_region <= complete_pick;
-                action_live <= ~region_dead[complete_pick] & ~region_orphan[complete_pick];
-                action_finish <= finish_ready[complete_pick];
-                action_job_number <= region_number[4*complete_pick +: 4];
-                action_retire <= ~region_dead[complete_pick] & ~region_orphan[complete_pick] & finish_ready[complete_pick];
-                action_header <= {3'b010, region_converged[complete_pick], region_number[4*complete_pick +: 4],
-                               slot_sequence[16*complete_slot +: 16]};
-                action_retire_region <= complete_pick;
-                action_retire_has_region <= 1'b1;
-                action_retire_length <= slot_length[11*complete_slot +: 11];
-            end
-
-            // A segment has completed
-            if (choice[ACT_DONE]) begin
-                action_slot <= done_slot;
-                action_entry <= done_pick;
-                action_pass_done <= (slot_outstanding[3*done_slot +: 3] == 3'd1) & slot_dispatched[done_slot];
-            end
-
-            // Offer the head of the decoder queue
-            if (choice[ACT_ISSUE]) begin
-                action_slot <= head_slot;
-                action_region <= issue_region;
-                action_job_number <= slot_passes[4*head_slot +: 4] + 4'd1;
-            end
-
-            // Offer the next segment to a detector
-            if (choice[ACT_DISPATCH]) begin
-                action_slot <= dispatch_slot;
-                action_entry <= dispatch_entry;
+                d_pass = op_s_pass + 4'd1;
+                d_phase = PHASE_DETECT;
+                d_first = 11'd0;
+                d_done = 11'd0;
             end
         end
     end
 
-    // Name the action being applied
-    assign applying_close = action_valid & action_kind[ACT_CLOSE];
-    assign applying_read = action_valid & action_kind[ACT_READ];
-    assign applying_start = action_valid & action_kind[ACT_START];
-    assign applying_held = action_valid & action_kind[ACT_HELD];
-    assign applying_complete = action_valid & action_kind[ACT_COMPLETE];
-    assign applying_done = action_valid & action_kind[ACT_DONE];
-    assign applying_issue = action_valid & action_kind[ACT_ISSUE];
-    assign applying_dispatch = action_valid & action_kind[ACT_DISPATCH];
-
-    assign accept_dispatch = |(job_valid_q & job_ready);
-    assign accept_issue = djob_valid_q & djob_ready;
-    assign abort_now = (applying_start & action_evict) | (applying_close & action_truncate);
-
-    // Offer a job to one detector for one cycle
-    always @(posedge clk) begin
-        if (rst) begin
-            job_valid_q <= {NUM_DET{1'b0}};
-        end else begin
-            job_valid_q <= detector_pick[NUM_DET-1:0] & {NUM_DET{choice[ACT_DISPATCH]}};
-        end
+    // retire stream ended: release the region
+    if (ev[EV_RDONE] & op_valid) begin
+        d_region_update = inflight_decisions;
+        d_r_retiring = 1'b0;
+        d_inflight_clear = 1'b1;
+        d_retired = 1'b1;
+        d_converged = inflight_converged;
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            job_id_q <= 4'd0;
-            job_slot_q <= 2'd0;
-            job_first_q <= 10'd0;
-            job_count_q <= 11'd0;
-            job_sector_len_q <= 11'd0;
-            job_apriori_q <= 1'b0;
-            job_taps_q <= 24'd0;
-            job_apri_shift_q <= 2'd0;
-            job_ext_shift_q <= 3'd0;
-        end else if (choice[ACT_DISPATCH]) begin
-            job_id_q <= {record_generation[3*dispatch_entry +: 3], dispatch_entry[0]};
-            job_slot_q <= dispatch_slot;
-            job_first_q <= slot_window[11*dispatch_slot +: 10];
-            job_count_q <= segment_count[11*dispatch_slot +: 11];
-            job_sector_len_q <= slot_length[11*dispatch_slot +: 11];
-            job_apriori_q <= slot_passes[4*dispatch_slot +: 4] != 4'd0;
-            job_taps_q <= slot_taps[24*dispatch_slot +: 24];
-            job_apri_shift_q <= slot_apri_shift[2*dispatch_slot +: 2];
-            job_ext_shift_q <= slot_ext_shift[3*dispatch_slot +: 3];
-        end
+    // decoder job: offered for one cycle, taken with the region
+    if (ev[EV_DJOB] & op_valid) begin
+        d_djob = 1'b1;
+        d_stream = 1'b1;
+        d_slot_update = 1'b1;
+        d_phase = PHASE_DECODE;
+        d_has_region = 1'b1;
+        d_region = op_region;
+        d_region_update = 1'b1;
+        d_region_alloc = ~op_s_has_region;
+        d_r_resident = 1'b1;
+        d_r_slot = op_slot;
+        d_r_job = 1'b1;
+        d_r_dead_taken = 1'b0;
+        d_r_parked_taken = 1'b0;
+        d_r_wr_seen = 1'b0;
+        d_r_hd_seen = 1'b0;
+        d_r_conv = 1'b0;
     end
 
-    // Offer a decoder job for one cycle
-    always @(posedge clk) begin
-        if (rst) begin
-            djob_valid_q <= 1'b0;
-        end else begin
-            djob_valid_q <= choice[ACT_ISSUE];
-        end
+    // segment dispatch: offered for one cycle
+    if (ev[EV_DISPATCH] & op_valid) begin
+        d_job = 1'b1;
+        d_slot_update = 1'b1;
+        d_first = op_s_first + op_s_segment_count;
     end
+end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            djob_slot_q <= 2'd0;
-            djob_tag_q <= 2'd0;
-            djob_len_q <= 11'd0;
-        end else if (choice[ACT_ISSUE]) begin
-            djob_slot_q <= head_slot;
-            djob_tag_q <= issue_region;
-            djob_len_q <= slot_length[11*head_slot +: 11];
-        end
+// Register the decision; offers and pulses are high in the write cycle only
+
+reg                    w_slot_update;
+reg                    w_slot_alloc;
+reg  [1:0]             w_slot;
+reg                    w_resident;
+reg                    w_closed;
+reg  [3:0]             w_pass;
+reg  [1:0]             w_phase;
+reg  [10:0]            w_first;
+reg  [10:0]            w_done;
+reg  [15:0]            w_cycles;
+reg                    w_has_region;
+reg  [1:0]             w_region_of_slot;
+reg                    w_region_update;
+reg                    w_region_alloc;
+reg  [1:0]             w_region;
+reg  [15:0]            w_region_number;
+reg  [10:0]            w_region_len;
+reg                    w_r_resident;
+reg  [1:0]             w_r_slot;
+reg                    w_r_job;
+reg                    w_r_wr_seen;
+reg                    w_r_hd_seen;
+reg                    w_r_conv;
+reg                    w_r_retiring;
+reg  [3:0]             w_r_park_pass;
+reg                    w_r_dead_taken;
+reg                    w_r_parked_taken;
+reg                    w_r_dead_killed;
+reg                    w_r_parked_killed;
+reg                    w_retire_taken;
+reg  [23:0]            w_header_taken;
+reg                    w_retire_killed;
+reg  [23:0]            w_header_killed;
+reg  [1:0]             w_retire_region;
+reg  [10:0]            w_retire_len;
+reg                    w_alternative;
+reg                    w_needs_job;
+reg                    w_needs_djob;
+reg                    w_stream;
+reg                    w_queue;
+reg                    w_entry_remove;
+reg  [1:0]             w_det;
+reg                    w_entry;
+reg                    w_inflight_clear;
+reg                    w_started;
+reg                    w_pass_done;
+reg                    w_evicted;
+reg                    w_truncated;
+reg                    w_retired;
+reg                    w_converged;
+reg  [15:0]            w_pass_cycles;
+
+reg  [2:0]             abort_q;
+reg                    start_ready_q;
+reg  [1:0]             start_slot_q;
+reg  [NUM_DET-1:0]     job_valid_q;
+reg  [3:0]             job_id_q;
+reg  [1:0]             job_slot_q;
+reg  [9:0]             job_first_q;
+reg  [10:0]            job_count_q;
+reg  [10:0]            job_sector_len_q;
+reg                    job_apriori_q;
+reg  [23:0]            job_taps_q;
+reg  [1:0]             job_apri_shift_q;
+reg  [2:0]             job_ext_shift_q;
+reg                    djob_valid_q;
+reg  [1:0]             djob_slot_q;
+reg  [1:0]             djob_tag_q;
+reg  [10:0]            djob_len_q;
+reg                    djob_kill_q;
+
+wire                   deciding;
+
+assign deciding = state[STATE_DECIDE];
+
+always @(posedge clk) begin
+    if (rst) begin
+        w_slot_update <= 1'b0;
+        w_slot_alloc <= 1'b0;
+        w_slot <= 2'd0;
+        w_resident <= 1'b0;
+        w_closed <= 1'b0;
+        w_pass <= 4'd0;
+        w_phase <= PHASE_DETECT;
+        w_first <= 11'd0;
+        w_done <= 11'd0;
+        w_cycles <= 16'd0;
+        w_has_region <= 1'b0;
+        w_region_of_slot <= 2'd0;
+        w_region_update <= 1'b0;
+        w_region_alloc <= 1'b0;
+        w_region <= 2'd0;
+        w_region_number <= 16'd0;
+        w_region_len <= 11'd0;
+        w_r_resident <= 1'b0;
+        w_r_slot <= 2'd0;
+        w_r_job <= 1'b0;
+        w_r_wr_seen <= 1'b0;
+        w_r_hd_seen <= 1'b0;
+        w_r_conv <= 1'b0;
+        w_r_retiring <= 1'b0;
+        w_r_park_pass <= 4'd0;
+        w_r_dead_taken <= 1'b0;
+        w_r_parked_taken <= 1'b0;
+        w_r_dead_killed <= 1'b0;
+        w_r_parked_killed <= 1'b0;
+        w_retire_taken <= 1'b0;
+        w_header_taken <= 24'd0;
+        w_retire_killed <= 1'b0;
+        w_header_killed <= 24'd0;
+        w_retire_region <= 2'd0;
+        w_retire_len <= 11'd0;
+        w_alternative <= 1'b0;
+        w_needs_job <= 1'b0;
+        w_needs_djob <= 1'b0;
+        w_stream <= 1'b0;
+        w_queue <= 1'b0;
+        w_entry_remove <= 1'b0;
+        w_det <= 2'd0;
+        w_entry <= 1'b0;
+        w_inflight_clear <= 1'b0;
+        w_started <= 1'b0;
+        w_pass_done <= 1'b0;
+        w_evicted <= 1'b0;
+        w_truncated <= 1'b0;
+        w_retired <= 1'b0;
+        w_converged <= 1'b0;
+        w_pass_cycles <= 16'd0;
+    end else if (deciding) begin
+        w_slot_update <= d_slot_update;
+        w_slot_alloc <= d_slot_alloc;
+        w_slot <= op_slot;
+        w_resident <= d_resident;
+        w_closed <= d_closed;
+        w_pass <= d_pass;
+        w_phase <= d_phase;
+        w_first <= d_first;
+        w_done <= d_done;
+        w_cycles <= d_cycles;
+        w_has_region <= d_has_region;
+        w_region_of_slot <= d_region;
+        w_region_update <= d_region_update;
+        w_region_alloc <= d_region_alloc;
+        w_region <= op_region;
+        w_region_number <= op_s_number;
+        w_region_len <= op_s_len;
+        w_r_resident <= d_r_resident;
+        w_r_slot <= d_r_slot;
+        w_r_job <= d_r_job;
+        w_r_wr_seen <= d_r_wr_seen;
+        w_r_hd_seen <= d_r_hd_seen;
+        w_r_conv <= d_r_conv;
+        w_r_retiring <= d_r_retiring;
+        w_r_park_pass <= d_r_park_pass;
+        w_r_dead_taken <= d_r_dead_taken;
+        w_r_parked_taken <= d_r_parked_taken;
+        w_r_dead_killed <= d_r_dead_killed;
+        w_r_parked_killed <= d_r_parked_killed;
+        w_retire_taken <= d_retire_taken;
+        w_header_taken <= d_header_taken;
+        w_retire_killed <= d_retire_killed;
+        w_header_killed <= d_header_killed;
+        w_retire_region <= d_retire_region;
+        w_retire_len <= d_retire_len;
+        w_alternative <= d_alternative;
+        w_needs_job <= d_job;
+        w_needs_djob <= d_djob;
+        w_stream <= d_stream;
+        w_queue <= d_queue;
+        w_entry_remove <= d_entry_remove;
+        w_det <= ev_det;
+        w_entry <= op_entry;
+        w_inflight_clear <= d_inflight_clear;
+        w_started <= d_started;
+        w_pass_done <= d_pass_done;
+        w_evicted <= d_evicted;
+        w_truncated <= d_truncated;
+        w_retired <= d_retired;
+        w_converged <= d_converged;
+        w_pass_cycles <= cycles_pass;
     end
+end
 
-    // Grant a slot the cycle after the start is applied
-    always @(posedge clk) begin
-        if (rst) begin
-            start_ready_q <= 1'b0;
-        end else begin
-            start_ready_q <= applying_start;
-        end
+always @(posedge clk) begin
+    if (rst) begin
+        abort_q <= 3'd0;
+        start_ready_q <= 1'b0;
+        job_valid_q <= {NUM_DET{1'b0}};
+        djob_valid_q <= 1'b0;
+        djob_kill_q <= 1'b0;
+    end else begin
+        abort_q <= {3{deciding & d_abort}} & (3'd1 << op_slot);
+        start_ready_q <= deciding & d_start;
+        job_valid_q <= {NUM_DET{deciding & d_job}} & ({{(NUM_DET-1){1'b0}}, 1'b1} << ev_det);
+        djob_valid_q <= deciding & d_djob;
+        djob_kill_q <= deciding & d_alternative;
     end
+end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            start_slot_q <= 2'd0;
-        end else if (applying_start) begin
-            start_slot_q <= action_new_slot;
-        end
+always @(posedge clk) begin
+    if (rst) begin
+        start_slot_q <= 2'd0;
+        job_id_q <= 4'd0;
+        job_slot_q <= 2'd0;
+        job_first_q <= 10'd0;
+        job_count_q <= 11'd0;
+        job_sector_len_q <= 11'd0;
+        job_apriori_q <= 1'b0;
+        job_taps_q <= 24'd0;
+        job_apri_shift_q <= 2'd0;
+        job_ext_shift_q <= 3'd0;
+        djob_slot_q <= 2'd0;
+        djob_tag_q <= 2'd0;
+        djob_len_q <= 11'd0;
+    end else if (deciding) begin
+        start_slot_q <= op_slot;
+        job_id_q <= {op_slot, op_serial};
+        job_slot_q <= op_slot;
+        job_first_q <= op_s_first[9:0];
+        job_count_q <= op_s_segment_count;
+        job_sector_len_q <= op_s_len;
+        job_apriori_q <= (op_s_pass != 4'd1);
+        job_taps_q <= op_s_taps;
+        job_apri_shift_q <= op_s_apri_shift;
+        job_ext_shift_q <= op_s_ext_shift;
+        djob_slot_q <= op_slot;
+        djob_tag_q <= op_region;
+        djob_len_q <= op_s_len;
     end
+end
 
-    // Abort the detector jobs of a slot that is given up
-    always @(posedge clk) begin
-        if (rst) begin
-            abort_slot_q <= 3'b000;
-        end else begin
-            abort_slot_q <= {action_slot == 2'd2, action_slot == 2'd1, action_slot == 2'd0} & {3{abort_now}};
-        end
-    end
+// Write the tables
 
-    // Track the dec_rd stream
-    always @(posedge clk) begin
-        if (rst) begin
-            reading <= 1'b0;
-            kill <= 1'b0;
-        end else if (applying_issue & accept_issue) begin
-            reading <= 1'b1;
-        end else if (applying_read) begin
-            reading <= 1'b0;
-            kill <= 1'b0;
-        end else if (applying_start & action_evict & (action_state == SLOT_READING)) begin
-            kill <= 1'b1;
-        end
-    end
+wire                   writing;
+wire                   job_taken;
+wire                   djob_taken;
+wire                   proceed;
+wire                   killed;
+wire                   retire_want;
+wire [23:0]            retire_header;
+wire                   retire_push;
+wire                   retire_drop;
+wire                   retire_full;
+wire [3:0]             retire_held;
+wire [NUM_SLOTS-1:0]   slot_update;
+wire [NUM_SLOTS-1:0]   slot_alloc;
+wire [NUM_REGIONS-1:0] region_update;
+wire [NUM_REGIONS-1:0] region_alloc;
+wire                   next_r_dead;
+wire                   next_r_parked;
+wire                   next_r_retiring;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            reading_region <= 2'd0;
-        end else if (applying_issue & accept_issue) begin
-            reading_region <= action_region;
-        end
-    end
+assign writing = state[STATE_WRITE];
+assign job_taken = |(job_valid_q & job_ready);
+assign djob_taken = djob_valid_q & djob_ready;
+assign proceed = writing & (~w_needs_job | job_taken) & (~w_needs_djob | djob_taken);
 
-    // Update the slot table
-    always @(posedge clk) begin
-        if (rst) begin
-            slot_state <= 9'd0;
-            slot_queued <= 3'b000;
-            slot_dispatched <= 3'b000;
-            slot_outstanding <= 9'd0;
-            slot_closed <= 3'b000;
-            slot_has_region <= 3'b000;
-            slot_region <= 6'd0;
-            slot_passes <= 12'd0;
-            start_count <= 16'd0;
-        end else begin
-            for (s = 0; s < 3; s = s + 1) begin
+// An evicted sector's job is dead only if dec_rd_last has not been accepted
+// by this cycle, so that a job the decoder has taken keeps its dec_hd words.
+assign killed = w_alternative & streaming & ~drd_done;
 
-                // Close or truncate the filling sector
-                if (applying_close && action_slot == s && action_truncate) begin
-                    slot_state[3*s +: 3] <= SLOT_FREE;
+assign retire_want = killed ? w_retire_killed : w_retire_taken;
+assign retire_header = killed ? w_header_killed : w_header_taken;
+assign retire_push = writing & retire_want & ~retire_full;
+assign retire_drop = writing & retire_want & retire_full;
+assign next_r_dead = killed ? w_r_dead_killed : w_r_dead_taken;
+assign next_r_parked = killed ? w_r_parked_killed : w_r_parked_taken;
+assign next_r_retiring = w_r_retiring | (retire_push & retire_header[22]);
+
+assign slot_update = {NUM_SLOTS{proceed & w_slot_update}} & (3'd1 << w_slot);
+assign slot_alloc = {NUM_SLOTS{proceed & w_slot_alloc}} & (3'd1 << w_slot);
+assign region_update = {NUM_REGIONS{proceed & w_region_update}} & (4'd1 << w_region);
+assign region_alloc = {NUM_REGIONS{proceed & w_region_alloc}} & (4'd1 << w_region);
+
+// Order the slots by start and by pass completion
+generate
+    for (s = 0; s < NUM_SLOTS; s = s + 1) begin : order_row
+        for (e = 0; e < NUM_SLOTS; e = e + 1) begin : order_column
+            if (s == e) begin : diagonal
+                always @(posedge clk) begin
+                    older[3*s+e] <= 1'b0;
+                    queued_before[3*s+e] <= 1'b0;
                 end
-                if (applying_close && action_slot == s && action_mark_closed) begin
-                    slot_closed[s] <= 1'b1;
-                end
-
-                // Hand the job to the decoder
-                if (applying_read && action_slot == s && action_live) begin
-                    slot_state[3*s +: 3] <= SLOT_DECODING;
-                end
-
-                // Free the evicted slot
-                if (applying_start && action_slot == s && action_evict) begin
-                    slot_state[3*s +: 3] <= SLOT_FREE;
-                    slot_queued[s] <= 1'b0;
-                end
-
-                // Retire the sector or start its next pass
-                if (applying_complete && action_slot == s && action_live) begin
-                    slot_passes[4*s +: 4] <= action_job_number;
-                    if (action_finish) begin
-                        slot_state[3*s +: 3] <= SLOT_FREE;
-                    end else begin
-                        slot_state[3*s +: 3] <= SLOT_DETECT;
-                        slot_window[11*s +: 11] <= 11'd0;
-                        slot_rest[11*s +: 11] <= slot_length[11*s +: 11];
-                        slot_need[13*s +: 13] <= FIRST_NEED;
-                        slot_dispatched[s] <= 1'b0;
+            end else begin : pair
+                always @(posedge clk) begin
+                    if (rst | slot_alloc[s]) begin
+                        older[3*s+e] <= 1'b0;
+                    end else if (slot_alloc[e]) begin
+                        older[3*s+e] <= 1'b1;
                     end
                 end
 
-                // Count a completed segment and queue the decoder job after the last
-                if (applying_done && action_slot == s) begin
-                    slot_outstanding[3*s +: 3] <= slot_outstanding[3*s +: 3] - 3'd1;
-                    if (action_pass_done) begin
-                        slot_state[3*s +: 3] <= SLOT_QUEUED;
-                        slot_queued[s] <= 1'b1;
-                    end
-                end
-
-                // Take the region as the job leaves the queue
-                if (applying_issue && action_slot == s && accept_issue) begin
-                    slot_state[3*s +: 3] <= SLOT_READING;
-                    slot_queued[s] <= 1'b0;
-                    slot_has_region[s] <= 1'b1;
-                    slot_region[2*s +: 2] <= action_region;
-                end
-
-                // Step to the next segment
-                if (applying_dispatch && action_slot == s && accept_dispatch) begin
-                    slot_window[11*s +: 11] <= slot_window[11*s +: 11] + action_count;
-                    slot_rest[11*s +: 11] <= slot_rest[11*s +: 11] - action_count;
-                    slot_need[13*s +: 13] <= need_next[13*s +: 13];
-                    slot_dispatched[s] <= action_last;
-                    slot_outstanding[3*s +: 3] <= slot_outstanding[3*s +: 3] + 3'd1;
-                end
-
-                // Take the slot and copy the configuration
-                if (start_ready_q && start_slot_q == s) begin
-                    slot_state[3*s +: 3] <= SLOT_DETECT;
-                    slot_queued[s] <= 1'b0;
-                    slot_closed[s] <= 1'b0;
-                    slot_has_region[s] <= 1'b0;
-                    slot_passes[4*s +: 4] <= 4'd0;
-                    slot_sequence[16*s +: 16] <= start_count;
-                    slot_length[11*s +: 11] <= cfg_sector_len;
-                    slot_segment[11*s +: 11] <= cfg_segment_len;
-                    slot_taps[24*s +: 24] <= cfg_taps;
-                    slot_apri_shift[2*s +: 2] <= cfg_apri_shift;
-                    slot_ext_shift[3*s +: 3] <= cfg_ext_shift;
-                    slot_pass_limit[4*s +: 4] <= cfg_pass_limit;
-                    slot_words[13*s +: 13] <= {cfg_sector_len, 2'b00} + {1'b0, cfg_sector_len, 1'b0};
-                    slot_segment_words[13*s +: 13] <= {cfg_segment_len, 2'b00} + {1'b0, cfg_segment_len, 1'b0};
-                    slot_need[13*s +: 13] <= FIRST_NEED;
-                    slot_window[11*s +: 11] <= 11'd0;
-                    slot_rest[11*s +: 11] <= cfg_sector_len;
-                    slot_dispatched[s] <= 1'b0;
-                    slot_outstanding[3*s +: 3] <= 3'd0;
-                end
-            end
-            if (start_ready_q) begin
-                start_count <= start_count + 16'd1;
-            end
-        end
-    end
-
-    // Order the slots by arrival and the queued jobs by pass completion
-    always @(posedge clk) begin
-        if (rst) begin
-            slot_older <= 9'd0;
-            queue_older <= 9'd0;
-        end else begin
-            for (s = 0; s < 3; s = s + 1) begin
-                for (j = 0; j < 3; j = j + 1) begin
-                    if (start_ready_q && start_slot_q == s) begin
-                        slot_older[3*s + j] <= 1'b0;
-                    end
-                    if (start_ready_q && start_slot_q == j && s != j) begin
-                        slot_older[3*s + j] <= 1'b1;
-                    end
-                    if (applying_done && action_pass_done && action_slot == s) begin
-                        queue_older[3*s + j] <= 1'b0;
-                    end
-                    if (applying_done && action_pass_done && action_slot == j && s != j) begin
-                        queue_older[3*s + j] <= 1'b1;
+                always @(posedge clk) begin
+                    if (rst | (proceed & w_queue & (w_slot == s))) begin
+                        queued_before[3*s+e] <= 1'b0;
+                    end else if (proceed & w_queue & (w_slot == e)) begin
+                        queued_before[3*s+e] <= 1'b1;
                     end
                 end
             end
         end
     end
+endgenerate
 
-    // Sum the detector cycles of each slot's running segments
-    always @(posedge clk) begin
-        if (rst) begin
-            slot_active <= 9'd0;
-        end else begin
-            for (s = 0; s < 3; s = s + 1) begin
-                active_sum = 3'd0;
-                for (e = 0; e < NUM_RECORDS; e = e + 1) begin
-                    if (record_valid[e] && !record_done[e] && record_slot[2*e +: 2] == s) begin
-                        active_sum = active_sum + 3'd1;
-                    end
+// Number the sectors
+always @(posedge clk) begin
+    if (rst) begin
+        next_number <= 16'd0;
+    end else if (proceed & w_slot_alloc) begin
+        next_number <= next_number + 16'd1;
+    end
+end
+
+// Track the dec_rd stream; dec_rd_last clears the flag directly
+always @(posedge clk) begin
+    if (rst) begin
+        streaming <= 1'b0;
+        stream_slot <= 2'd0;
+    end else if (proceed & w_stream) begin
+        streaming <= 1'b1;
+        stream_slot <= w_slot;
+    end else if (drd_done) begin
+        streaming <= 1'b0;
+    end
+end
+
+// Track the retire job in flight
+wire                   rjob_take;
+wire [23:0]            queue_header;
+wire [1:0]             queue_region;
+wire [10:0]            queue_len;
+
+assign rjob_take = rjob_valid & rjob_ready;
+
+always @(posedge clk) begin
+    if (rst) begin
+        inflight <= 1'b0;
+        inflight_region <= 2'd0;
+        inflight_decisions <= 1'b0;
+        inflight_converged <= 1'b0;
+    end else if (rjob_take) begin
+        inflight <= 1'b1;
+        inflight_region <= queue_region;
+        inflight_decisions <= queue_header[22];
+        inflight_converged <= queue_header[20];
+    end else if (proceed & w_inflight_clear) begin
+        inflight <= 1'b0;
+    end
+end
+
+// Hold the slot table; sizes follow it one cycle behind, ready flags two
+generate
+    for (s = 0; s < NUM_SLOTS; s = s + 1) begin : slot_table
+        reg         resident;
+        reg  [15:0] number;
+        reg  [10:0] sector_len;
+        reg  [10:0] segment_len;
+        reg  [3:0]  pass_limit;
+        reg  [23:0] taps;
+        reg  [1:0]  apri_shift;
+        reg  [2:0]  ext_shift;
+        reg         closed;
+        reg  [3:0]  pass;
+        reg  [1:0]  phase;
+        reg  [10:0] first;
+        reg  [10:0] done;
+        reg  [15:0] cycles;
+        reg         has_region;
+        reg  [1:0]  region;
+        reg  [12:0] full_words;
+        reg  [10:0] segment_count;
+        reg  [10:0] remaining;
+        reg  [12:0] threshold;
+        reg         ready_first;
+        reg         ready_later;
+
+        wire [12:0] stored;
+        wire [12:0] first_words;
+        wire [10:0] windows_left;
+        wire        segment_short;
+        wire        detecting;
+        wire        segments_left;
+
+        // Copy the configuration at the start
+        always @(posedge clk) begin
+            if (rst) begin
+                number <= 16'd0;
+                sector_len <= 11'd0;
+                segment_len <= 11'd0;
+                pass_limit <= 4'd0;
+                taps <= 24'd0;
+                apri_shift <= 2'd0;
+                ext_shift <= 3'd0;
+            end else if (slot_alloc[s]) begin
+                number <= next_number;
+                sector_len <= cfg_sector_len;
+                segment_len <= cfg_segment_len;
+                pass_limit <= cfg_pass_limit;
+                taps <= cfg_taps;
+                apri_shift <= cfg_apri_shift;
+                ext_shift <= cfg_ext_shift;
+            end
+        end
+
+        // Update the sector state
+        always @(posedge clk) begin
+            if (rst) begin
+                resident <= 1'b0;
+                closed <= 1'b0;
+                pass <= 4'd0;
+                phase <= PHASE_DETECT;
+                first <= 11'd0;
+                done <= 11'd0;
+                cycles <= 16'd0;
+                has_region <= 1'b0;
+                region <= 2'd0;
+            end else if (slot_update[s]) begin
+                resident <= w_resident;
+                closed <= w_closed;
+                pass <= w_pass;
+                phase <= w_phase;
+                first <= w_first;
+                done <= w_done;
+                cycles <= w_cycles;
+                has_region <= w_has_region;
+                region <= w_region_of_slot;
+            end
+        end
+
+        // Derive the sizes
+        assign first_words = {first, 2'b00} + {1'b0, first, 1'b0} + 13'd12;
+        assign windows_left = sector_len - first;
+        assign segment_short = windows_left < segment_len;
+
+        always @(posedge clk) begin
+            if (rst) begin
+                full_words <= 13'd0;
+                segment_count <= 11'd0;
+                remaining <= 11'd0;
+                threshold <= 13'd0;
+            end else begin
+                full_words <= {sector_len, 2'b00} + {1'b0, sector_len, 1'b0};
+                segment_count <= segment_short ? windows_left : segment_len;
+                remaining <= sector_len - done;
+                threshold <= first_words;
+            end
+        end
+
+        // Flag a segment ready for a detector. A first-pass segment needs the
+        // words of its first two windows, 6 (w0 + 2), or the whole sector
+        // when that is shorter.
+        assign stored = slot_stored[13*s +: 13];
+        assign detecting = resident & (phase == PHASE_DETECT);
+        assign segments_left = first < sector_len;
+
+        always @(posedge clk) begin
+            if (rst) begin
+                ready_first <= 1'b0;
+                ready_later <= 1'b0;
+            end else begin
+                ready_first <= detecting & segments_left & (pass == 4'd1) & (closed | (stored >= threshold) | (stored >= full_words));
+                ready_later <= detecting & segments_left & (pass != 4'd1);
+            end
+        end
+
+        assign s_resident[s] = resident;
+        assign s_number[16*s +: 16] = number;
+        assign s_len[11*s +: 11] = sector_len;
+        assign s_limit[4*s +: 4] = pass_limit;
+        assign s_taps[24*s +: 24] = taps;
+        assign s_apri_shift[2*s +: 2] = apri_shift;
+        assign s_ext_shift[3*s +: 3] = ext_shift;
+        assign s_closed[s] = closed;
+        assign s_pass[4*s +: 4] = pass;
+        assign s_phase[2*s +: 2] = phase;
+        assign s_first[11*s +: 11] = first;
+        assign s_done[11*s +: 11] = done;
+        assign s_cycles[16*s +: 16] = cycles;
+        assign s_has_region[s] = has_region;
+        assign s_region[2*s +: 2] = region;
+        assign s_full_words[13*s +: 13] = full_words;
+        assign s_segment_count[11*s +: 11] = segment_count;
+        assign s_remaining[11*s +: 11] = remaining;
+        assign s_ready_first[s] = ready_first;
+        assign s_ready_later[s] = ready_later;
+    end
+endgenerate
+
+// Hold the region table
+generate
+    for (r = 0; r < NUM_REGIONS; r = r + 1) begin : region_table
+        reg         resident;
+        reg  [1:0]  slot;
+        reg         job;
+        reg         dead;
+        reg         parked;
+        reg         wr_seen;
+        reg         hd_seen;
+        reg         conv;
+        reg         retiring;
+        reg  [3:0]  park_pass;
+        reg  [15:0] number;
+        reg  [10:0] len;
+
+        // Record the owner
+        always @(posedge clk) begin
+            if (rst) begin
+                number <= 16'd0;
+                len <= 11'd0;
+            end else if (region_alloc[r]) begin
+                number <= w_region_number;
+                len <= w_region_len;
+            end
+        end
+
+        // Update the region state
+        always @(posedge clk) begin
+            if (rst) begin
+                resident <= 1'b0;
+                slot <= 2'd0;
+                job <= 1'b0;
+                dead <= 1'b0;
+                parked <= 1'b0;
+                wr_seen <= 1'b0;
+                hd_seen <= 1'b0;
+                conv <= 1'b0;
+                retiring <= 1'b0;
+                park_pass <= 4'd0;
+            end else if (region_update[r]) begin
+                resident <= w_r_resident;
+                slot <= w_r_slot;
+                job <= w_r_job;
+                dead <= next_r_dead;
+                parked <= next_r_parked;
+                wr_seen <= w_r_wr_seen;
+                hd_seen <= w_r_hd_seen;
+                conv <= w_r_conv;
+                retiring <= next_r_retiring;
+                park_pass <= w_r_park_pass;
+            end
+        end
+
+        assign r_resident[r] = resident;
+        assign r_slot[2*r +: 2] = slot;
+        assign r_job[r] = job;
+        assign r_dead[r] = dead;
+        assign r_parked[r] = parked;
+        assign r_wr_seen[r] = wr_seen;
+        assign r_hd_seen[r] = hd_seen;
+        assign r_conv[r] = conv;
+        assign r_retiring[r] = retiring;
+        assign r_park_pass[4*r +: 4] = park_pass;
+        assign r_number[16*r +: 16] = number;
+        assign r_len[11*r +: 11] = len;
+        assign r_free[r] = ~resident & ~job & ~retiring & ~parked;
+
+        // Enable the decoder returns of this tag
+        assign region_wr_enable[r] = resident & job & ~dead;
+        assign region_hd_enable[r] = (resident | parked) & job & ~dead;
+        assign region_slot[2*r +: 2] = slot;
+    end
+endgenerate
+
+// Hold the jobs of each detector, two at most
+generate
+    for (d = 0; d < NUM_DET; d = d + 1) begin : detector_table
+        reg  [1:0] serial;
+        wire       add;
+        wire       remove;
+        wire       add_entry;
+
+        assign add = proceed & w_needs_job & (w_det == d);
+        assign remove = proceed & w_entry_remove & (w_det == d);
+        assign add_entry = t_valid[2*d];
+
+        // Number the jobs of this detector
+        always @(posedge clk) begin
+            if (rst) begin
+                serial <= 2'd0;
+            end else if (add) begin
+                serial <= serial + 2'd1;
+            end
+        end
+
+        assign t_serial[2*d +: 2] = serial;
+        assign t_free[d] = ~t_valid[2*d] | ~t_valid[2*d+1];
+
+        for (e = 0; e < 2; e = e + 1) begin : entry
+            reg        held;
+            reg  [3:0] held_id;
+            reg  [1:0] held_slot;
+            reg [10:0] held_count;
+            reg [15:0] held_elapsed;
+            reg        frozen;
+
+            wire       write;
+            wire       aborted;
+            wire       clear;
+            wire       finished;
+
+            assign write = add & (add_entry == e);
+            assign aborted = ((held_slot == 2'd0) & abort_q[0]) | ((held_slot == 2'd1) & abort_q[1]) | ((held_slot == 2'd2) & abort_q[2]);
+            assign clear = (remove & (w_entry == e)) | aborted;
+            assign finished = done_valid[d] & held & (done_id[4*d +: 4] == held_id);
+
+            // Hold the job
+            always @(posedge clk) begin
+                if (rst) begin
+                    held <= 1'b0;
+                end else if (write) begin
+                    held <= 1'b1;
+                end else if (clear) begin
+                    held <= 1'b0;
                 end
-                slot_active[3*s +: 3] <= active_sum;
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    held_id <= 4'd0;
+                    held_slot <= 2'd0;
+                    held_count <= 11'd0;
+                end else if (write) begin
+                    held_id <= job_id_q;
+                    held_slot <= job_slot_q;
+                    held_count <= job_count_q;
+                end
+            end
+
+            // Count cycles from acceptance to the done pulse, saturating
+            always @(posedge clk) begin
+                if (rst) begin
+                    frozen <= 1'b0;
+                end else if (write) begin
+                    frozen <= 1'b0;
+                end else if (finished) begin
+                    frozen <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    held_elapsed <= 16'd0;
+                end else if (write) begin
+                    held_elapsed <= 16'd0;
+                end else if (held & ~frozen & (held_elapsed != 16'hFFFF)) begin
+                    held_elapsed <= held_elapsed + 16'd1;
+                end
+            end
+
+            assign t_valid[2*d+e] = held;
+            assign t_id[8*d+4*e +: 4] = held_id;
+            assign t_slot[4*d+2*e +: 2] = held_slot;
+            assign t_count[22*d+11*e +: 11] = held_count;
+            assign t_elapsed[32*d+16*e +: 16] = held_elapsed;
+        end
+    end
+endgenerate
+
+// Retire queue of eight entries. A push sees the count before a pop of the
+// same cycle, and the sector at the retire unit counts as one of the eight.
+reg  [36:0] retire_entry [0:7];
+reg  [2:0]  retire_write_ptr;
+reg  [2:0]  retire_read_ptr;
+reg  [3:0]  queue_count;
+
+generate
+    for (e = 0; e < 8; e = e + 1) begin : retire_store
+        always @(posedge clk) begin
+            if (rst) begin
+                retire_entry[e] <= 37'd0;
+            end else if (retire_push & (retire_write_ptr == e)) begin
+                retire_entry[e] <= {retire_header, w_retire_region, w_retire_len};
             end
         end
     end
+endgenerate
 
-    always @(posedge clk) begin
-        if (rst) begin
-            slot_cycles <= 48'd0;
-        end else begin
-            for (s = 0; s < 3; s = s + 1) begin
-                if ((start_ready_q && start_slot_q == s) || (applying_done && action_pass_done && action_slot == s)) begin
-                    slot_cycles[16*s +: 16] <= 16'd0;
-                end else if ({1'b0, slot_cycles[16*s +: 16]} + {14'd0, slot_active[3*s +: 3]} > 17'h0FFFF) begin
-                    slot_cycles[16*s +: 16] <= 16'hFFFF;
-                end else begin
-                    slot_cycles[16*s +: 16] <= slot_cycles[16*s +: 16] + {13'd0, slot_active[3*s +: 3]};
-                end
-            end
+always @(posedge clk) begin
+    if (rst) begin
+        retire_write_ptr <= 3'd0;
+        retire_read_ptr <= 3'd0;
+        queue_count <= 4'd0;
+    end else begin
+        if (retire_push) begin
+            retire_write_ptr <= retire_write_ptr + 3'd1;
+        end
+        if (rjob_take) begin
+            retire_read_ptr <= retire_read_ptr + 3'd1;
+        end
+        queue_count <= queue_count + {3'd0, retire_push} - {3'd0, rjob_take};
+    end
+end
+
+assign queue_header = retire_entry[retire_read_ptr][36:13];
+assign queue_region = retire_entry[retire_read_ptr][12:11];
+assign queue_len = retire_entry[retire_read_ptr][10:0];
+assign retire_held = queue_count + {3'd0, inflight};
+assign retire_full = retire_held[3];
+
+// Drive the outputs
+
+assign start_ready = start_ready_q;
+assign start_slot = start_slot_q;
+assign abort_slot = abort_q;
+
+assign job_valid = job_valid_q;
+assign job_id = job_id_q;
+assign job_slot = job_slot_q;
+assign job_first = job_first_q;
+assign job_count = job_count_q;
+assign job_sector_len = job_sector_len_q;
+assign job_apriori = job_apriori_q;
+assign job_taps = job_taps_q;
+assign job_apri_shift = job_apri_shift_q;
+assign job_ext_shift = job_ext_shift_q;
+
+assign djob_valid = djob_valid_q;
+assign djob_slot = djob_slot_q;
+assign djob_tag = djob_tag_q;
+assign djob_len = djob_len_q;
+assign djob_kill = djob_kill_q;
+
+assign rjob_valid = (queue_count != 4'd0) & ~inflight;
+assign rjob_header = {8'd0, queue_header};
+assign rjob_region = queue_region;
+assign rjob_len = queue_len;
+
+// Register the root gate enables, status and counter events
+reg  [NUM_DET-1:0]     det_enable_q;
+reg                    ev_started_q;
+reg                    ev_retired_q;
+reg                    ev_pass_q;
+reg                    ev_converged_q;
+reg                    ev_evicted_q;
+reg                    ev_truncated_q;
+reg                    ev_retire_dropped_q;
+reg  [15:0]            pass_cycles_q;
+reg  [2:0]             busy_count_q;
+reg  [15:0]            status_q;
+reg  [2:0]             busy_sum;
+reg  [3:0]             busy_bits;
+
+always @(*) begin : busy_sum_count
+    integer i;
+
+    busy_sum = 3'd0;
+    busy_bits = 4'd0;
+    for (i = 0; i < NUM_DET; i = i + 1) begin
+        busy_sum = busy_sum + {2'd0, det_busy[i]};
+        busy_bits[i] = det_busy[i];
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        det_enable_q <= {NUM_DET{1'b0}};
+        busy_count_q <= 3'd0;
+        status_q <= 16'h0001;
+    end else begin
+        det_enable_q <= det_busy | {NUM_DET{job_pending}};
+        busy_count_q <= busy_sum;
+        status_q <= {~r_free, retire_held, busy_bits, s_resident, ~(|s_resident) & (&r_free) & (retire_held == 4'd0)};
+    end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        ev_started_q <= 1'b0;
+        ev_retired_q <= 1'b0;
+        ev_pass_q <= 1'b0;
+        ev_converged_q <= 1'b0;
+        ev_evicted_q <= 1'b0;
+        ev_truncated_q <= 1'b0;
+        ev_retire_dropped_q <= 1'b0;
+        pass_cycles_q <= 16'd0;
+    end else begin
+        ev_started_q <= proceed & w_started;
+        ev_retired_q <= proceed & w_retired;
+        ev_pass_q <= proceed & w_pass_done;
+        ev_converged_q <= proceed & w_converged;
+        ev_evicted_q <= proceed & w_evicted;
+        ev_truncated_q <= proceed & w_truncated;
+        ev_retire_dropped_q <= retire_drop;
+        if (proceed & w_pass_done) begin
+            pass_cycles_q <= w_pass_cycles;
         end
     end
+end
 
-    // Update the detector job records
-    always @(posedge clk) begin
-        if (rst) begin
-            record_valid <= {NUM_RECORDS{1'b0}};
-            record_done <= {NUM_RECORDS{1'b0}};
-            record_generation <= {3*NUM_RECORDS{1'b0}};
-            record_slot <= {2*NUM_RECORDS{1'b0}};
-        end else begin
-            for (e = 0; e < NUM_RECORDS; e = e + 1) begin
-
-                // Mark the job done; a done of an aborted job finds no record
-                if (done_valid[e/2] && done_id[4*(e/2)] == e[0] && done_id[4*(e/2) + 1 +: 3] == record_generation[3*e +: 3] &&
-                    record_valid[e]) begin
-                    record_done[e] <= 1'b1;
-                end
-
-                // Drop the record of a counted or aborted job
-                if ((applying_done && action_entry == e) ||
-                    (abort_now && record_valid[e] && record_slot[2*e +: 2] == action_slot)) begin
-                    record_valid[e] <= 1'b0;
-                    record_done[e] <= 1'b0;
-                    record_generation[3*e +: 3] <= record_generation[3*e +: 3] + 3'd1;
-                end
-
-                // Record an accepted job
-                if (applying_dispatch && action_entry == e && accept_dispatch) begin
-                    record_valid[e] <= 1'b1;
-                    record_done[e] <= 1'b0;
-                    record_slot[2*e +: 2] <= action_slot;
-                end
-            end
-        end
-    end
-
-    // Update the region table
-    always @(posedge clk) begin
-        if (rst) begin
-            region_used <= 4'b0000;
-            region_hold <= 4'b0000;
-            region_job <= 4'b0000;
-            region_read <= 4'b0000;
-            region_dead <= 4'b0000;
-            region_orphan <= 4'b0000;
-            region_wr_seen <= 4'b0000;
-            region_hd_seen <= 4'b0000;
-            region_converged <= 4'b0000;
-            region_held <= 4'b0000;
-        end else begin
-            for (r = 0; r < 4; r = r + 1) begin
-
-                // Free a region once its sector and its job have both gone
-                if (region_used[r] && !region_hold[r] && !region_job[r]) begin
-                    region_used[r] <= 1'b0;
-                end
-
-                // Note the last word of each return stream
-                if (wr_last_valid && wr_last_tag == r && region_job[r]) begin
-                    region_wr_seen[r] <= 1'b1;
-                end
-                if (hd_last_valid && hd_last_tag == r && region_job[r]) begin
-                    region_hd_seen[r] <= 1'b1;
-                    region_converged[r] <= hd_converged;
-                end
-
-                // Release the region after its retire stream
-                if (retire_pop && head_has_region && head_region == r) begin
-                    region_hold[r] <= 1'b0;
-                end
-
-                // Release the region of a sector dropped at the full queue
-                if (retire_drop && action_retire_has_region && action_retire_region == r) begin
-                    region_hold[r] <= 1'b0;
-                end
-
-                // Give up the job of an evicted sector
-                if (applying_start && action_evict && action_region == r) begin
-                    if (action_state == SLOT_READING) begin
-                        region_dead[r] <= 1'b1;
-                    end
-                    if (action_state == SLOT_DECODING) begin
-                        region_orphan[r] <= 1'b1;
-                    end
-                    if (action_held) begin
-                        region_held[r] <= 1'b1;
-                    end
-                end
-
-                if (applying_held && action_region == r) begin
-                    region_held[r] <= 1'b0;
-                end
-
-                if (applying_read && action_region == r) begin
-                    region_read[r] <= 1'b1;
-                end
-
-                if (applying_complete && action_region == r) begin
-                    region_job[r] <= 1'b0;
-                    region_read[r] <= 1'b0;
-                    region_wr_seen[r] <= 1'b0;
-                    region_hd_seen[r] <= 1'b0;
-                    region_dead[r] <= 1'b0;
-                    region_orphan[r] <= 1'b0;
-                end
-
-                // Open a job under the tag
-                if (applying_issue && action_region == r && accept_issue) begin
-                    region_used[r] <= 1'b1;
-                    region_hold[r] <= 1'b1;
-                    region_job[r] <= 1'b1;
-                    region_read[r] <= 1'b0;
-                    region_dead[r] <= 1'b0;
-                    region_orphan[r] <= 1'b0;
-                    region_held[r] <= 1'b0;
-                    region_wr_seen[r] <= 1'b0;
-                    region_hd_seen[r] <= 1'b0;
-                end
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            region_owner <= 8'd0;
-            region_number <= 16'd0;
-        end else begin
-            for (r = 0; r < 4; r = r + 1) begin
-                if (applying_issue && action_region == r && accept_issue) begin
-                    region_owner[2*r +: 2] <= action_slot;
-                    region_number[4*r +: 4] <= action_job_number;
-                end
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        for (r = 0; r < 4; r = r + 1) begin
-            if (applying_start && action_evict && action_region == r && action_held) begin
-                region_held_sequence[16*r +: 16] <= action_header[15:0];
-                region_held_length[11*r +: 11] <= slot_length[11*action_slot +: 11];
-            end
-        end
-    end
-
-    // Queue the retires
-    assign retire_push = action_valid & action_retire & ~retire_count[3];
-    assign retire_drop = action_valid & action_retire & retire_count[3];
-    assign retire_pop = rjob_done;
-
-    assign head_header = retire_header[24*retire_head +: 24];
-    assign head_region = retire_region[2*retire_head +: 2];
-    assign head_has_region = retire_has_region[retire_head];
-
-    always @(posedge clk) begin
-        if (rst) begin
-            retire_header <= 192'd0;
-            retire_region <= 16'd0;
-            retire_has_region <= 8'd0;
-            retire_length <= 88'd0;
-        end else if (retire_push) begin
-            retire_header[24*retire_tail +: 24] <= action_header;
-            retire_region[2*retire_tail +: 2] <= action_retire_region;
-            retire_has_region[retire_tail] <= action_retire_has_region;
-            retire_length[11*retire_tail +: 11] <= action_retire_length;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            retire_head <= 3'd0;
-            retire_tail <= 3'd0;
-            retire_count <= 4'd0;
-            retire_handed <= 1'b0;
-        end else begin
-            if (retire_push) begin
-                retire_tail <= retire_tail + 3'd1;
-            end
-            if (retire_pop) begin
-                retire_head <= retire_head + 3'd1;
-            end
-            retire_count <= retire_count + {3'd0, retire_push} - {3'd0, retire_pop};
-            if (retire_pop) begin
-                retire_handed <= 1'b0;
-            end else if (rjob_valid & rjob_ready) begin
-                retire_handed <= 1'b1;
-            end
-        end
-    end
-
-    // Report the events
-    always @(posedge clk) begin
-        if (rst) begin
-            ev_started_q <= 1'b0;
-            ev_retired_q <= 1'b0;
-            ev_pass_q <= 1'b0;
-            ev_converged_q <= 1'b0;
-            ev_evicted_q <= 1'b0;
-            ev_truncated_q <= 1'b0;
-            ev_retire_dropped_q <= 1'b0;
-        end else begin
-            ev_started_q <= start_ready_q;
-            ev_retired_q <= retire_pop;
-            ev_pass_q <= applying_done & action_pass_done;
-            ev_converged_q <= retire_pop & head_header[20];
-            ev_evicted_q <= applying_start & action_evict;
-            ev_truncated_q <= applying_close & action_truncate;
-            ev_retire_dropped_q <= retire_drop;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pass_cycles_q <= 16'd0;
-        end else if (applying_done & action_pass_done) begin
-            pass_cycles_q <= slot_cycles[16*action_slot +: 16];
-        end
-    end
-
-    // Report the status
-    generate
-        if (NUM_DET < 4) begin : gen_busy_pad
-            assign busy_padded = {{(4 - NUM_DET){1'b0}}, det_busy};
-        end else begin : gen_busy_full
-            assign busy_padded = det_busy[3:0];
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        if (rst) begin
-            busy_count_q <= 3'd0;
-            status_q <= 16'h0001;
-        end else begin
-            busy_count_q <= {2'b00, busy_padded[0]} + {2'b00, busy_padded[1]} + {2'b00, busy_padded[2]} +
-                            {2'b00, busy_padded[3]};
-            status_q <= {region_used, retire_count, busy_padded, slot_resident,
-                         ~(|slot_resident) & (retire_count == 4'd0) & ~(|region_used)};
-        end
-    end
-
-    // Drive the outputs
-    assign start_ready = start_ready_q;
-    assign start_slot = start_slot_q;
-
-    assign job_valid = job_valid_q;
-    assign job_id = job_id_q;
-    assign job_slot = job_slot_q;
-    assign job_first = job_first_q;
-    assign job_count = job_count_q;
-    assign job_sector_len = job_sector_len_q;
-    assign job_apriori = job_apriori_q;
-    assign job_taps = job_taps_q;
-    assign job_apri_shift = job_apri_shift_q;
-    assign job_ext_shift = job_ext_shift_q;
-    assign abort_slot = abort_slot_q;
-    assign det_enable = det_busy | {NUM_DET{wake}};
-
-    assign djob_valid = djob_valid_q;
-    assign djob_slot = djob_slot_q;
-    assign djob_tag = djob_tag_q;
-    assign djob_len = djob_len_q;
-    assign djob_kill = kill;
-
-    assign region_wr_enable = region_job & ~region_dead & ~region_orphan;
-    assign region_hd_enable = region_job & ~region_dead;
-    assign region_slot = region_owner;
-
-    assign rjob_valid = (retire_count != 4'd0) & ~retire_handed;
-    assign rjob_header = {8'd0, head_header};
-    assign rjob_region = head_region;
-    assign rjob_len = retire_length[11*retire_head +: 11];
-
-    assign ev_started = ev_started_q;
-    assign ev_retired = ev_retired_q;
-    assign ev_pass = ev_pass_q;
-    assign ev_converged = ev_converged_q;
-    assign ev_evicted = ev_evicted_q;
-    assign ev_truncated = ev_truncated_q;
-    assign ev_retire_dropped = ev_retire_dropped_q;
-    assign pass_cycles = pass_cycles_q;
-    assign busy_count = busy_count_q;
-    assign status = status_q;
+assign det_enable = det_enable_q;
+assign ev_started = ev_started_q;
+assign ev_retired = ev_retired_q;
+assign ev_pass = ev_pass_q;
+assign ev_converged = ev_converged_q;
+assign ev_evicted = ev_evicted_q;
+assign ev_truncated = ev_truncated_q;
+assign ev_retire_dropped = ev_retire_dropped_q;
+assign pass_cycles = pass_cycles_q;
+assign busy_count = busy_count_q;
+assign status = status_q;
 
 endmodule
