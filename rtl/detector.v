@@ -231,20 +231,28 @@ always @(posedge clk)
     end
 
 // record the job and derive its windows
-always @(posedge clk)
+// Each held job is written under its own compare to avoid variable
+// part-selects on the left-hand side, which one of the tools misreads.
+always @(posedge clk) begin : record_job
+    integer held_index;
     if (accept) begin
-        held_id[4*accept_context +: 4] <= job_id;
-        held_slot[2*accept_context +: 2] <= job_slot;
-        start_window[11*accept_context +: 11] <= job_start;
-        last_window[11*accept_context +: 11] <= job_end - 11'd1;
-        fetch_end[11*accept_context +: 11] <= (job_end < job_sector_len) ? job_end : job_end - 11'd1;
-        sector_length[11*accept_context +: 11] <= job_sector_len;
-        apriori[accept_context] <= job_apriori;
-        prior_shift[2*accept_context +: 2] <= job_apri_shift;
-        extrinsic_shift[3*accept_context +: 3] <= job_ext_shift;
+        for (held_index = 0; held_index < 2; held_index = held_index + 1) begin
+            if (accept_context == held_index) begin
+                held_id[4*held_index +: 4] <= job_id;
+                held_slot[2*held_index +: 2] <= job_slot;
+                start_window[11*held_index +: 11] <= job_start;
+                last_window[11*held_index +: 11] <= job_end - 11'd1;
+                fetch_end[11*held_index +: 11] <= (job_end < job_sector_len) ? job_end : job_end - 11'd1;
+                sector_length[11*held_index +: 11] <= job_sector_len;
+                apriori[held_index] <= job_apriori;
+                prior_shift[2*held_index +: 2] <= job_apri_shift;
+                extrinsic_shift[3*held_index +: 3] <= job_ext_shift;
+            end
+        end
         pending_taps <= job_taps;
         pending_context <= accept_context;
     end
+end
 
 // form the targets in the cycle after acceptance, long before the first step
 always @(posedge clk)
@@ -253,9 +261,12 @@ always @(posedge clk)
     else
         pending_targets <= accept;
 
-always @(posedge clk)
-    if (pending_targets)
-        targets[96*pending_context +: 96] <= job_targets;
+always @(posedge clk) begin : record_targets
+    integer held_index;
+    for (held_index = 0; held_index < 2; held_index = held_index + 1)
+        if (pending_targets && pending_context == held_index)
+            targets[96*held_index +: 96] <= job_targets;
+end
 
 // window fetch
 
@@ -301,20 +312,24 @@ end
 assign buffer_free = buffer_busy != 4'b1111;
 assign allocate = fetch_wanted && buffer_free && (!fetch_active || fetch_complete);
 
-always @(posedge clk)
+always @(posedge clk) begin : advance_fetch
+    integer held_index;
     if (rst) begin
         fetch_done <= 2'b00;
     end else begin
-        if (accept) begin
-            fetch_window[11*accept_context +: 11] <= job_start - {10'd0, job_warm};
-            fetch_done[accept_context] <= 1'b0;
-        end
-        if (allocate) begin
-            fetch_window[11*fetch_pick +: 11] <= fetch_next + 11'd1;
-            if (fetch_next == fetch_end[11*fetch_pick +: 11])
-                fetch_done[fetch_pick] <= 1'b1;
+        for (held_index = 0; held_index < 2; held_index = held_index + 1) begin
+            if (accept && accept_context == held_index) begin
+                fetch_window[11*held_index +: 11] <= job_start - {10'd0, job_warm};
+                fetch_done[held_index] <= 1'b0;
+            end
+            if (allocate && fetch_pick == held_index) begin
+                fetch_window[11*held_index +: 11] <= fetch_next + 11'd1;
+                if (fetch_next == fetch_end[11*held_index +: 11])
+                    fetch_done[held_index] <= 1'b1;
+            end
         end
     end
+end
 
 // step through the words of the window being fetched
 assign fetch_slot = held_slot[2*fetch_context +: 2];
@@ -525,20 +540,24 @@ assign start_backward = start && need_backward;
 assign new_unit = (!need_backward && backward_active) ? !backward_unit : !beta_unit;
 assign new_descending = (!need_backward && backward_active) ? backward_descending : !descending;
 
-always @(posedge clk)
+always @(posedge clk) begin : advance_period
+    integer held_index;
     if (rst) begin
         period_done <= 2'b00;
     end else begin
-        if (accept) begin
-            period_window[11*accept_context +: 11] <= job_start - {10'd0, job_warm};
-            period_done[accept_context] <= 1'b0;
-        end
-        if (start) begin
-            period_window[11*schedule_pick +: 11] <= period + 11'd1;
-            if (!need_forward)
-                period_done[schedule_pick] <= 1'b1;
+        for (held_index = 0; held_index < 2; held_index = held_index + 1) begin
+            if (accept && accept_context == held_index) begin
+                period_window[11*held_index +: 11] <= job_start - {10'd0, job_warm};
+                period_done[held_index] <= 1'b0;
+            end
+            if (start && schedule_pick == held_index) begin
+                period_window[11*held_index +: 11] <= period + 11'd1;
+                if (!need_forward)
+                    period_done[held_index] <= 1'b1;
+            end
         end
     end
+end
 
 // forward lane
 always @(posedge clk)
@@ -929,12 +948,15 @@ always @(posedge clk) begin : word_state
     end
 end
 
-always @(posedge clk)
-    if (word_reserve) begin
-        word_context[boundary_word] <= backward_context;
-        word_last[boundary_word] <= backward_last && boundary_word == 2'd0;
-        word_address[14*boundary_word +: 14] <= {held_slot[2*backward_context +: 2], backward_window, boundary_word};
-    end
+always @(posedge clk) begin : reserve_word
+    integer word;
+    for (word = 0; word < 4; word = word + 1)
+        if (word_reserve && boundary_word == word) begin
+            word_context[word] <= backward_context;
+            word_last[word] <= backward_last && boundary_word == 2'd0;
+            word_address[14*word +: 14] <= {held_slot[2*backward_context +: 2], backward_window, boundary_word};
+        end
+end
 
 // status outputs
 
