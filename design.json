@@ -35,7 +35,7 @@
     {"port": "clk_det", "period_ns": 1.176, "target_ns": 1.176},
     {"port": "clk_smp", "period_ns": 1.333, "target_ns": 1.333},
     {"port": "pclk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_det_n", "active": "low", "sync": false},
   "more_resets": [
@@ -58,7 +58,8 @@
       "+test=reset_det",
       "+test=reset_apb",
       "+test=backpressure",
-      "+test=apb"
+      "+test=apb",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

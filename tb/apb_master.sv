@@ -68,7 +68,7 @@
             wait (apb_request);
 
             // Drive the setup phase
-            @(posedge pclk);
+            @(posedge apb_clock);
             #(DRIVE_DELAY);
             apb_psel    = 1'b1;
             apb_penable = 1'b0;
@@ -77,12 +77,12 @@
             apb_pwdata  = apb_request_write ? apb_request_wdata : 32'($urandom);
 
             // Drive the access phase and wait for pready
-            @(posedge pclk);
+            @(posedge apb_clock);
             #(DRIVE_DELAY);
             apb_penable = 1'b1;
             waits = 0;
             forever begin
-                @(posedge pclk);
+                @(posedge apb_clock);
                 if (apb_pready)
                     break;
                 waits++;
@@ -117,7 +117,7 @@
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                 output logic [31:0] rdata, output bit error);
         while (apb_busy)
-            @(posedge pclk);
+            @(posedge apb_clock);
         apb_busy = 1;
         apb_request_write = write;
         apb_request_address = address;

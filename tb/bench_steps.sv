@@ -8,7 +8,7 @@
     end
 
     task automatic wait_det(input int cycles);
-        repeat (cycles) @(posedge clk_det);
+        repeat (cycles) @(posedge det_clock);
     endtask
 
     task automatic agents_default();
@@ -50,11 +50,11 @@
         rst_smp_n = 1'b0;
         rst_apb_n = 1'b0;
         #100.0;
-        @(negedge clk_smp);
+        @(negedge smp_clock);
         rst_smp_n = 1'b1;
-        @(negedge clk_det);
+        @(negedge det_clock);
         rst_det_n = 1'b1;
-        @(negedge pclk);
+        @(negedge apb_clock);
         rst_apb_n = 1'b1;
         wait_block_ready();
         note("out of reset");
@@ -90,7 +90,7 @@
                                sequence_of(g), pass, stage, timeout));
                 return;
             end
-            @(posedge clk_det);
+            @(posedge det_clock);
         end
     endtask
 
@@ -98,7 +98,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (!sec_header_seen[g] && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (!sec_header_seen[g])
             fail($sformatf("%s: no retire header of sector %0d in %0d cycles", what, sequence_of(g), timeout));
     endtask
@@ -107,7 +107,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (!sec_retired[g] && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (!sec_retired[g])
             fail($sformatf("%s: sector %0d did not retire in %0d cycles", what, sequence_of(g), timeout));
     endtask
@@ -116,7 +116,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (resident_count() >= count && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (resident_count() >= count)
             fail($sformatf("still %0d sectors resident after %0d cycles", resident_count(), timeout));
     endtask
@@ -125,7 +125,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (pending_retires() > 0 && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         for (int g = sequence_base; g < sector_count; g++)
             if (sec_live[g] && !sec_retired[g] && !exp_dropped[g])
                 fail($sformatf("%s: sector %0d has not retired after %0d cycles", what, sequence_of(g), timeout));
@@ -144,7 +144,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (!decoder_idle() && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (!decoder_idle())
             fail($sformatf("%s: decoder jobs still open after %0d cycles", what, timeout));
     endtask

@@ -28,7 +28,7 @@ module faial_det_tb;
 
     localparam logic [31:0] ID_VALUE    = 32'h46D3_0100;
     localparam int          NUM_DET     = 3;
-    localparam int          NUM_CHAINS  = 48;
+    localparam int          NUM_CHAINS  = 64;
     localparam int          NUM_SLOTS   = 3;
     localparam int          QUEUE_DEPTH = 8;
 
@@ -134,12 +134,24 @@ module faial_det_tb;
         .scan_out         (scan_out)
     );
 
+    // Bench clocks of the three domains
+    // In test mode the block runs every domain on scan_clk, and so does the
+    // bench. Each bench clock is set in the process that toggles its source,
+    // so that the bench samples the ports before the block's flops update.
+    logic det_clock = 1'b0;
+    logic smp_clock = 1'b0;
+    logic apb_clock = 1'b0;
+    bit   functional_clocks_on = 1;
+    bit   scan_clock_on = 0;
+
     // Generate clk_det at the requested period
     initial begin
         void'($value$plusargs("period_ns=%f", period_det_ns));
         forever begin
             #(period_det_ns / 2.0);
-            clk_det = ~clk_det;
+            clk_det = functional_clocks_on ? ~clk_det : 1'b0;
+            if (!test_mode)
+                det_clock = clk_det;
         end
     end
 
@@ -147,9 +159,13 @@ module faial_det_tb;
     initial begin
         forever begin
             #0.667;
-            clk_smp = 1'b1;
+            clk_smp = functional_clocks_on;
+            if (!test_mode)
+                smp_clock = clk_smp;
             #0.666;
             clk_smp = 1'b0;
+            if (!test_mode)
+                smp_clock = clk_smp;
         end
     end
 
@@ -157,7 +173,22 @@ module faial_det_tb;
     initial begin
         forever begin
             #5.0;
-            pclk = ~pclk;
+            pclk = functional_clocks_on ? ~pclk : 1'b0;
+            if (!test_mode)
+                apb_clock = pclk;
+        end
+    end
+
+    // Generate scan_clk at 10 ns while the tester runs it
+    initial begin
+        forever begin
+            #5.0;
+            scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+            if (test_mode) begin
+                det_clock = scan_clk;
+                smp_clock = scan_clk;
+                apb_clock = scan_clk;
+            end
         end
     end
 
@@ -301,11 +332,12 @@ module faial_det_tb;
     `include "test_resets.sv"
     `include "test_backpressure.sv"
     `include "test_apb.sv"
+    `include "test_testmode.sv"
 
     // Sample and drive the clk_det ports every cycle
     initial begin
         forever begin
-            @(posedge clk_det);
+            @(posedge det_clock);
             det_cycle++;
             reset_monitor_sample();
             rd_sample();
@@ -353,5 +385,6 @@ module faial_det_tb;
     `BENCH_TEST("reset_apb", run_reset_apb)
     `BENCH_TEST("backpressure", run_backpressure)
     `BENCH_TEST("apb", run_apb)
+    `BENCH_TEST("testmode", run_testmode)
 
 endmodule

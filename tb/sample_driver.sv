@@ -52,7 +52,7 @@
     initial begin
         forever begin
             pair_item_t item;
-            @(posedge clk_smp);
+            @(posedge smp_clock);
             #(DRIVE_DELAY);
             if (pair_queue.size() > 0) begin
                 item = pair_queue.pop_front();
@@ -108,8 +108,8 @@
 
     task automatic wait_pairs_sent();
         while (pair_queue.size() > 0)
-            @(posedge clk_smp);
-        @(posedge clk_smp);
+            @(posedge smp_clock);
+        @(posedge smp_clock);
     endtask
 
     // Send one case's sector and return its index
@@ -118,7 +118,7 @@
         count_before = sector_count;
         queue_case_sector(c, gap_pct);
         while (sector_count == count_before && pair_queue.size() > 0)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         g = sector_count > count_before ? sector_count - 1 : -1;
         wait_pairs_sent();
     endtask

@@ -1,17 +1,21 @@
 // Detection against the reference vectors
 
+    // Case whose taps clamp a target at each end of the six-bit range
+    localparam int CLAMP_CASE = 5;
+
     task automatic run_detect();
-        int order [9];
+        int order [11];
         int g;
         int passes_total;
         int sectors;
         logic [31:0] value;
-        order = '{0, 1, 2, 3, 1, 0, 3, 2, 0};
+        order = '{0, 1, CLAMP_CASE, 2, 3, 1, 0, CLAMP_CASE, 3, 2, 0};
         watchdog_ns = 150000.0;
         load_cases();
-        for (int c = 0; c < 4; c++)
-            if (!case_ok[c]) begin
-                fail($sformatf("case%0d vectors unusable, detection cannot be checked", c));
+        load_case(CLAMP_CASE);
+        foreach (order[i])
+            if (!case_ok[order[i]]) begin
+                fail($sformatf("case%0d vectors unusable, detection cannot be checked", order[i]));
                 return;
             end
         power_on_reset();

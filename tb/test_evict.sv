@@ -36,7 +36,7 @@
         j = job_of(g, pass);
         deadline = det_cycle + 2000;
         while (j >= 0 && job_size[j] < words && !job_taken[j] && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         dec_rd_hold = 1;
         wait_det(2);
         if (j < 0 || job_taken[j])
@@ -58,7 +58,7 @@
         longint deadline;
         deadline = det_cycle + timeout;
         while (!ret_waiting && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (!ret_waiting)
             fail($sformatf("%s: no retire word offered in %0d cycles", what, timeout));
     endtask
@@ -86,7 +86,7 @@
         count_before = sector_count;
         queue_random_pairs(18 * 128, 1'b1, 0);
         while (sector_count == count_before)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         a = count_before;
         expect_evicted(a, 0, 0);
         send_fillers(b, c, d);
@@ -141,7 +141,7 @@
         // Wait until the filler's job is offered, then let the first pass of the victim finish its job
         deadline = det_cycle + 20000;
         while (!dec_rd_valid && det_cycle < deadline)
-            @(posedge clk_det);
+            @(posedge det_clock);
         if (!dec_rd_valid)
             fail("queued job: the filler's dec_rd stream was never offered");
         release_job(job_of(a, 1));

@@ -6,7 +6,7 @@
         count_before = sector_count;
         queue_case_pairs(c, 0, pairs, 1'b1, 0);
         while (sector_count == count_before)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         g = count_before;
     endtask
 
@@ -65,7 +65,7 @@
             count_before = sector_count;
             queue_case_sector(1, 20);
             while (sector_count == count_before)
-                @(posedge clk_smp);
+                @(posedge smp_clock);
             e = count_before;
         end
         apb_write(REG_SECTOR_LEN, case_len[3]);

@@ -8,9 +8,22 @@
         longint deadline;
         deadline = det_cycle + 20000;
         while (!(current_sector == g && current_pairs >= pairs) && det_cycle < deadline)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         if (!(current_sector == g && current_pairs >= pairs))
             fail($sformatf("%s: sector %0d never reached %0d pairs", what, sequence_of(g), pairs));
+    endtask
+
+    // Poll STATUS until every detector is busy
+    task automatic wait_detectors_busy(input string what);
+        logic [31:0] status;
+        for (int i = 0; i < 40; i++) begin
+            apb_read(REG_STATUS, status);
+            if (status[4 +: NUM_DET] == {NUM_DET{1'b1}}) begin
+                note($sformatf("every detector busy, STATUS %08h", status));
+                return;
+            end
+        end
+        fail($sformatf("%s: bench set-up: the detectors were never all busy, STATUS %08h", what, status));
     endtask
 
     task automatic queue_and_register(input int c, output int g);
@@ -18,7 +31,7 @@
         count_before = sector_count;
         queue_case_sector(c, 0);
         while (sector_count == count_before)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         g = count_before;
     endtask
 
@@ -72,19 +85,19 @@
         wait_current_pairs(b, 100, "reset_smp");
 
         // Assert rst_smp_n between clock edges and keep the pairs coming
-        @(posedge clk_smp);
+        @(posedge smp_clock);
         #0.45;
         rst_smp_n = 1'b0;
         truncate_current();
         note("rst_smp_n asserted in mid sector");
         repeat (6)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         if (pair_queue.size() == 0)
             fail("bench set-up: the sector ended during rst_smp_n");
 
         // Put a start pair on the bus for the first edge after the release
         pair_queue.delete();
-        @(posedge clk_smp);
+        @(posedge smp_clock);
         queue_case_sector(0, 0);
         #0.3;
         rst_smp_n = 1'b1;
@@ -125,15 +138,15 @@
 
     // rst_det_n alone
     task automatic run_reset_det();
-        int          y, z, a, b, c;
+        int          y, z, a, b, c, d;
         int          jobs_before_reset;
         int          retires_before_reset;
         int          drop_low;
         int          drop_high;
         watchdog_ns = 150000.0;
         load_cases();
-        if (!case_ok[0]) begin
-            fail("case0 vectors unusable, resets cannot be checked");
+        if (!case_ok[0] || !case_ok[3]) begin
+            fail("case0 or case3 vectors unusable, resets cannot be checked");
             return;
         end
         power_on_reset();
@@ -142,7 +155,7 @@
         dec_turnaround = 60;
         configure_case(0);
 
-        // First sector's job held in the decoder, its returns pending at the reset
+        // First sector's job held in the decoder
         dec_hold_new = 1;
         send_case_sector(0, 0, y);
         wait_job(y, 1, 1, 20000, "reset_det");
@@ -153,11 +166,16 @@
         wait_header(z, 50000, "reset_det");
         ret_hold = 1;
 
-        // Third sector's dec_rd stream held part way, the fourth arriving
+        // Third sector's dec_rd stream held part way
         send_case_sector(0, 0, a);
         hold_dec_rd_after(a, 1, 5, "reset_det");
+
+        // Let the first sector's returns trickle in while the fourth arrives
+        dec_gap_pct = 95;
+        release_job(job_of(y, 1));
         queue_and_register(0, b);
-        wait_current_pairs(b, 100, "reset_det");
+        wait_current_pairs(b, 36, "reset_det");
+        wait_detectors_busy("reset_det");
 
         // Assert rst_det_n with an APB read under way
         fork
@@ -170,15 +188,23 @@
                     fail($sformatf("SECTORS_STARTED read under way at rst_det_n gave %0d, 4 or pslverr expected", value));
             end
         join_none
-        @(posedge pclk);
-        @(posedge pclk);
-        @(posedge clk_det);
+        @(posedge apb_clock);
+        @(posedge apb_clock);
+        @(posedge det_clock);
         #0.3;
+        if (wr_job < 0 || wr_job != job_of(y, 1))
+            fail("bench set-up: the first sector's dec_wr stream is not under way at rst_det_n");
+        else
+            note($sformatf("dec_wr of sector %0d at word %0d, dec_rd of sector %0d held", sequence_of(y), wr_index,
+                           sequence_of(a)));
         rst_det_n = 1'b0;
         shadow_reset();
         jobs_before_reset = job_count;
         retires_before_reset = retire_order.size();
         note("rst_det_n asserted in mid traffic");
+
+        // Keep pairs arriving across the release
+        queue_random_pairs(200, 1'b0, 0);
 
         // Check the APB side while the clk_det domain is in reset
         apb_read_error(REG_SECTOR_LEN, "rst_det_n asserted");
@@ -198,8 +224,8 @@
                     fail($sformatf("SECTOR_LEN read right after rst_det_n gave %0d, 1024 or pslverr expected", value));
             end
         join_none
-        @(posedge pclk);
-        @(posedge clk_det);
+        @(posedge apb_clock);
+        @(posedge det_clock);
         #0.05;
         rst_det_n = 1'b1;
         note("rst_det_n released");
@@ -216,14 +242,19 @@
         expect_counters(0, 0, 0, 0, 0, 0, -1, 0, "after rst_det_n");
         apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "after rst_det_n");
 
-        // The next sector is sequence 0 and detects exactly
+        // The next sectors start from sequence 0 and detect exactly on every detector
+        dec_gap_pct = 0;
         configure_case(0);
         send_case_sector(0, 0, c);
         expect_normal_retire(c, case_passes[0], 0);
         if (sequence_of(c) != 0)
             fail("bench set-up: first sector after rst_det_n is not sequence 0");
+        configure_case(3);
+        send_case_sector(3, 0, d);
+        expect_normal_retire(d, case_passes[3], 0);
         wait_quiet(20000, "reset_det");
-        expect_counters(1, 1, case_passes[0], 0, 0, 0, -1, 0, "after the sector following rst_det_n");
+        expect_counters(2, 2, case_passes[0] + case_passes[3], 0, 0, 0, -1, 0,
+                        "after the sectors following rst_det_n");
         apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "at the end");
     endtask
 
@@ -259,14 +290,14 @@
                     fail($sformatf("SECTORS_STARTED read under way at rst_apb_n gave %0d, 2 or pslverr expected", value));
             end
         join_none
-        @(posedge pclk);
-        @(posedge pclk);
+        @(posedge apb_clock);
+        @(posedge apb_clock);
         #2.0;
         rst_apb_n = 1'b0;
         asserted_ns = $realtime;
         note("rst_apb_n asserted in an access phase");
         while (apb_busy)
-            @(posedge pclk);
+            @(posedge apb_clock);
         if (apb_last_done_ns > asserted_ns + 20.5)
             fail($sformatf("transfer under way ended %0.1f ns after rst_apb_n, at once expected",
                            apb_last_done_ns - asserted_ns));
@@ -286,12 +317,12 @@
         fork
             apb_transfer(1'b0, REG_SECTOR_LEN, '0, first_value, first_error);
         join_none
-        @(posedge pclk);
+        @(posedge apb_clock);
         #0.3;
         rst_apb_n = 1'b1;
         note("rst_apb_n released with a transfer set up");
         while (apb_busy)
-            @(posedge pclk);
+            @(posedge apb_clock);
         note($sformatf("read in the first cycle after rst_apb_n: %s", first_error ? "pslverr" : $sformatf("%0d", first_value)));
         if (!first_error && first_value != case_len[0])
             fail($sformatf("SECTOR_LEN read right after rst_apb_n gave %0d, %0d or pslverr expected", first_value,
@@ -308,15 +339,15 @@
                 apb_transfer(1'b1, REG_SEGMENT_LEN, case_seg[0] + 1, value, error);
             end
         join_none
-        @(posedge pclk);
-        @(posedge pclk);
+        @(posedge apb_clock);
+        @(posedge apb_clock);
         #2.0;
         rst_apb_n = 1'b0;
         while (apb_busy)
-            @(posedge pclk);
+            @(posedge apb_clock);
         repeat (5)
-            @(posedge pclk);
-        @(negedge pclk);
+            @(posedge apb_clock);
+        @(negedge apb_clock);
         rst_apb_n = 1'b1;
         wait_block_ready();
         apb_read(REG_SEGMENT_LEN, value);

@@ -1,7 +1,6 @@
 // Sustained workload at 1.5 Gsamples/s
 
     localparam int WORKLOAD_SECTORS = 9;
-    localparam int FULL_PAIRS       = 18 * 1024;
     localparam int FULL_CASE        = 4;
 
     task automatic run_workload();
@@ -19,32 +18,33 @@
         logic [31:0] counter_retired;
         watchdog_ns = WORKLOAD_SECTORS * 24600.0 + 20000.0;
         load_case(FULL_CASE);
+        if (!case_ok[FULL_CASE] || case_len[FULL_CASE] != 1024 || case_seg[FULL_CASE] != 512) begin
+            fail($sformatf("case%0d vectors unusable, the workload needs a full sector at the reset settings",
+                           FULL_CASE));
+            return;
+        end
         power_on_reset();
         agents_default();
         dec_turnaround = 300;
         note($sformatf("%0d sectors of 1024 windows, one pair every clk_smp cycle, decoder turnaround %0d cycles",
                        WORKLOAD_SECTORS, dec_turnaround));
 
-        // Queue every sector back to back, the first from the full-size vectors and the rest random
+        // Queue every sector back to back from the full-size vectors, so that every slot and bank is checked
         first = sector_count;
-        if (case_ok[FULL_CASE] && case_len[FULL_CASE] == 1024)
+        for (int s = 0; s < WORKLOAD_SECTORS; s++)
             queue_case_sector(FULL_CASE, 0);
-        else
-            fail($sformatf("case%0d vectors unusable, the first full sector is not checked", FULL_CASE));
-        for (int s = pair_queue.size() > 0 ? 1 : 0; s < WORKLOAD_SECTORS; s++)
-            queue_random_pairs(FULL_PAIRS, 1'b1, 0);
 
         // Mark the steady part from the fifth start, after the first sector has been forced out
         steady_from = first + 4;
         while (sector_count <= steady_from)
-            @(posedge clk_smp);
+            @(posedge smp_clock);
         steady_ns = sec_start_ns[steady_from];
         note("steady part begins");
 
         // Report each arrival as it starts
         for (int s = 5; s < WORKLOAD_SECTORS; s++) begin
             while (sector_count <= first + s)
-                @(posedge clk_smp);
+                @(posedge smp_clock);
             note($sformatf("sector %0d arriving, %0d retired so far", s, retire_order.size()));
         end
         wait_pairs_sent();

@@ -1,6 +1,6 @@
 // Reference vectors
 
-    localparam int NUM_CASES  = 5;
+    localparam int NUM_CASES  = 6;
     localparam int CASE_MAX_L = 1024;
     localparam int CASE_PAIRS = 18 * CASE_MAX_L;
     localparam int CASE_LLRS  = MAX_PASSES * 4 * CASE_MAX_L;
@@ -130,7 +130,7 @@
                            $signed(case_tap[c][2]), $signed(case_tap[c][3]), case_ashift[c], case_eshift[c]));
     endtask
 
-    // Load the short cases; the full-size one is loaded only where it is used
+    // Load the cases that most runs share; the others are loaded where they are used
     task automatic load_cases();
         if (cases_loaded)
             return;

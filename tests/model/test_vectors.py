@@ -17,6 +17,10 @@ CASES = os.path.join(REPOSITORY, "tests", "cases", "detector")
 EXTENSIONS = ("cfg", "pairs", "llr", "hd")
 
 
+def case_named(name):
+    return [case for case in make_vectors.CASES if case["name"] == name][0]
+
+
 def read_values(path, digits):
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -80,7 +84,7 @@ class Vectors(unittest.TestCase):
 
     def test_metrics_wrap(self):
         print("\n  case4 carries the forward metrics past 4096", flush=True)
-        case = make_vectors.CASES[-1]
+        case = case_named("case4")
         pairs = read_values(os.path.join(CASES, case["name"] + ".pairs"), 3)
         samples = []
         for pair in pairs:
@@ -93,6 +97,20 @@ class Vectors(unittest.TestCase):
                      for state in range(8)]
         print("  smallest metric after the first segment: %d" % min(alpha), flush=True)
         self.assertGreater(min(alpha), 4096)
+
+    def test_targets_clamp(self):
+        print("\n  case5 clamps a target at each end of the six-bit range", flush=True)
+        taps = case_named("case5")["taps"]
+        sums = []
+        for j in range(16):
+            symbols = [2 * ((j >> bit) & 1) - 1 for bit in (3, 2, 1, 0)]
+            sums.append(sum(tap * symbol for tap, symbol in zip(taps, symbols)))
+        target = detector.targets(taps)
+        print("  sums %d to %d, targets %d to %d" % (min(sums), max(sums), min(target), max(target)), flush=True)
+        self.assertLess(min(sums), -32)
+        self.assertGreater(max(sums), 31)
+        self.assertEqual(target[sums.index(min(sums))], -32)
+        self.assertEqual(target[sums.index(max(sums))], 31)
 
 
 if __name__ == "__main__":
