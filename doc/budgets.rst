@@ -165,11 +165,16 @@ a-priori buffers hold 4 x 36 x 6 = 864 and 4 x 36 x 4 = 576 bits, so three
 detectors carry about 14,700 bits in these buffers. The bank registers add
 17 x 91 = 1,547 bits.
 
+The first synthesis of the full RTL (the run recorded in the runs table as
+the first synthesis) gave 28,116 flops, 56% more than planned. The detectors
+hold 7,500 each, because every step of a job carries its own settings and the
+three units keep registered branch costs and metrics beside the buffers above.
+
 A chain holds at most 500 flops and stays within one clock domain. The
 clk_smp domain has about 700 flops, most of them the FIFO's 16 words of 39
-bits, and takes two chains. The pclk domain takes one. That leaves 45 of the
-48 scan ports for clk_det, room for 22,500 flops, or 400 a chain at 18,000.
-The flop count is to be replaced by that of the first synthesis run.
+bits, and takes two chains. The pclk domain takes one. The 27,400 flops of
+clk_det need at least 55 chains, so the block has 64 scan ports, which leaves
+room for 30,500 flops in clk_det.
 
 Pool throughput
 ---------------

@@ -237,7 +237,7 @@ Test mode
      - two pulses of ``clk_det`` and of ``clk_smp`` from the block's own
        controllers, the pclk domain on ``scan_clk``
 
-Full scan has 48 chains from ``scan_in[47:0]`` to ``scan_out[47:0]``. A chain
+Full scan has up to 64 chains from ``scan_in[63:0]`` to ``scan_out[63:0]``. A chain
 holds at most 500 flops and stays within one clock domain. In capture the
 functional clocks must run at their functional periods. When ``scan_en``
 falls, each controller waits a few cycles of its own clock and then gives its

@@ -150,12 +150,15 @@ while it waits for ``ready``.
      - 1 while shifting
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48, 48
+     - 64, 64
      - scan_clk
      - scan chain ends, stitched by the flow
 
 In function ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` may be
-static. The block starts its functional clocks whatever state its flip-flops
+static. In test mode ``scan_en`` may change only while ``scan_clk`` is low,
+and after it falls it must stay low for at least ten cycles of the slower
+functional clock, so that each on-chip clock controller can give its two
+capture pulses. The block starts its functional clocks whatever state its flip-flops
 power up in, without any edge on ``scan_clk``.
 
 Samples
@@ -187,6 +190,10 @@ bus cannot be stalled, and every pair of a sector is stored provided that
 
 A truncated sector is never detected. It is retired at once as a header alone
 with the error bit set, and counted in ``SECTORS_TRUNCATED``.
+
+Ingress packs three pairs into a word before it reaches the clk_det domain,
+so up to two dropped pairs are counted only when the next start or reset
+flushes the partly filled word.
 
 Decoder ports
 -------------
@@ -305,7 +312,13 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage synchronizer. A reset must be held for at least four
-cycles of its own clock, with that clock running.
+cycles of its own clock, with that clock running. Because of the
+synchronizers, a port keeps behaving as in reset for a few cycles after the
+reset port is released: a sample pair within three ``clk_smp`` cycles of the
+release of ``rst_smp_n`` may be dropped, an APB transfer that starts within
+eight ``pclk`` cycles of the release of ``rst_det_n`` or ``rst_apb_n`` may
+complete with ``apb_pslverr``, and ``dec_wr_ready`` and ``dec_hd_ready`` rise
+within two ``clk_det`` cycles of the release of ``rst_det_n``.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +454,9 @@ read-only register. ``apb_prdata`` is 0 when ``apb_pslverr`` is set.
      - writing 1 to bit 0 clears the counters, ``PASS_CYCLES_MAX`` and
        ``BUSY_MAX``
 
-Counters are 32 bits wide and wrap. A register written while a sector is in
+Bits of ``LLR_SCALE`` and ``TAP0`` to ``TAP3`` outside their fields are
+ignored on writes and read as 0. A read of ``CLEAR`` returns 0 without an
+error. Counters are 32 bits wide and wrap. A register written while a sector is in
 flight affects only sectors that start afterwards, because each sector copies
 the lengths, taps and scaling when it starts.
 
