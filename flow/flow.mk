@@ -1,1 +1,124 @@
-# flow targets
+# Flow stages
+
+DESIGN ?= faial_det
+FLOW_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+STAGE := scripts/stage.sh
+LOGS := $(FLOW_DIR)/logs
+
+# Slow-corner views
+# Gzipped Liberty is unpacked under the build folder for ABC.
+kit_libs = $(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(1)_SS_nldm_2*.lib*)
+local_lib = $(if $(filter %.gz,$(1)),$(FLOW_DIR)/lib/$(notdir $(1:.gz=)),$(1))
+SYNTH_LIBS := $(foreach lib,$(call kit_libs,LVT) $(call kit_libs,RVT),$(call local_lib,$(lib)))
+CLOCK_CELL_LIBS := $(foreach lib,$(call kit_libs,SLVT),$(call local_lib,$(lib)))
+SLOW_LIBS := $(SYNTH_LIBS) $(CLOCK_CELL_LIBS)
+SRAM_LIB := $(KIT_LIB)/fakeram7_2048x39.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+
+$(FLOW_DIR)/lib/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# Synthesis settings
+CLOCK_PERIOD_PS := 1176
+GATE_MIN_FLOPS := 4
+
+# Floorplan settings
+CORE_UTILIZATION := 0.53
+CORE_ASPECT := 1.6
+CORE_MARGIN := 2.16
+MACRO_HALO := 1.08
+CHANNEL_MIN := 11
+CHANNEL_MAX := 16
+CHANNEL_BLOCKAGE_GAP := 2
+
+# Routing settings
+MIN_ROUTING_LAYER := M2
+MIN_CLOCK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER := M7
+
+# Scan settings
+SCAN_CHAINS := 64
+SCAN_CHAIN_MAX := 500
+
+# Placement settings
+PLACE_DENSITY := 0.60
+
+# Clock tree settings
+CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+HOLD_MARGIN := 0
+
+BASE_ENV := env DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports FLOW_SCRIPTS=flow SDC_DIR=sdc \
+	PROJECT_SCRIPTS=scripts QT_QPA_PLATFORM=offscreen \
+	LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB)" LEF_FILES="$(LEF_FILES)"
+FLOORPLAN_ENV := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+	MACRO_HALO=$(MACRO_HALO) CHANNEL_MIN=$(CHANNEL_MIN) CHANNEL_MAX=$(CHANNEL_MAX) \
+	CHANNEL_BLOCKAGE_GAP=$(CHANNEL_BLOCKAGE_GAP)
+ROUTING_ENV := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+SCAN_ENV := SCAN_CHAINS=$(SCAN_CHAINS) SCAN_CHAIN_MAX=$(SCAN_CHAIN_MAX)
+CLOCK_ENV := CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN)
+FLOW_ENV := $(BASE_ENV) $(FLOORPLAN_ENV) $(ROUTING_ENV) $(SCAN_ENV) $(CLOCK_ENV) PLACE_DENSITY=$(PLACE_DENSITY)
+OPENROAD := openroad -no_init -no_splash -exit
+FLOW_SDC := sdc/flow.sdc sdc/common.sdc sdc/interfaces.sdc
+
+.PHONY: synth floorplan pdn scan global_place stitch place cts
+
+synth: $(SLOW_LIBS)
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(STAGE) synth $(LOGS)/1_synth.log "$(RTL_FILES) flow/synth.tcl $(SLOW_LIBS) $(SRAM_LIB)" \
+		"$(FLOW_DIR)/1_synth.v" \
+		env DESIGN=$(DESIGN) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports TMPDIR=/tmp \
+		SYNTH_LIBS="$(SYNTH_LIBS)" CLOCK_CELL_LIBS="$(CLOCK_CELL_LIBS)" SRAM_LIB=$(SRAM_LIB) \
+		RTL_FILES="$(RTL_FILES)" \
+		CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) \
+		yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan $(LOGS)/2_floorplan.log "$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl" \
+		"$(FLOW_DIR)/2_floorplan.odb" \
+		$(BASE_ENV) $(FLOORPLAN_ENV) $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) pdn $(LOGS)/3_pdn.log "$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl" \
+		"$(FLOW_DIR)/3_pdn.odb" \
+		$(BASE_ENV) $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@$(STAGE) scan $(LOGS)/4_scan.log "$(FLOW_DIR)/3_pdn.odb flow/scan.tcl flow/libraries.tcl" \
+		"$(FLOW_DIR)/4_scan.odb" \
+		$(BASE_ENV) $(OPENROAD) flow/scan.tcl
+
+global_place: scan
+	@$(STAGE) global_place $(LOGS)/5_1_global_place.log \
+		"$(FLOW_DIR)/4_scan.odb flow/global_place.tcl flow/pins.tcl flow/libraries.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/5_1_global_place.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) \
+		$(OPENROAD) flow/global_place.tcl
+
+stitch: global_place
+	@$(STAGE) stitch $(LOGS)/5_2_stitch.log \
+		"$(FLOW_DIR)/5_1_global_place.odb flow/stitch.tcl flow/libraries.tcl" \
+		"$(FLOW_DIR)/5_2_stitch.odb" \
+		$(BASE_ENV) $(SCAN_ENV) $(OPENROAD) flow/stitch.tcl
+
+place: stitch
+	@$(STAGE) place $(LOGS)/5_place.log \
+		"$(FLOW_DIR)/5_2_stitch.odb flow/place.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/5_place.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) $(OPENROAD) flow/place.tcl
+
+cts: place
+	@$(STAGE) cts $(LOGS)/6_cts.log \
+		"$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/6_cts.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CLOCK_ENV) $(OPENROAD) flow/cts.tcl

@@ -1,0 +1,80 @@
+# Faial-DET synthesis
+yosys -import
+
+set top $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Read slow-corner cells and the SRAM view
+# SLVT is read only for the clock cells that the RTL instantiates; mapping
+# uses LVT and RVT.
+set cell_libs $::env(SYNTH_LIBS)
+foreach lib [concat $cell_libs $::env(CLOCK_CELL_LIBS) $::env(SRAM_LIB)] {
+    read_liberty -lib -ignore_miss_dir $lib
+}
+
+# Read the RTL
+read_slang --top $top --blackboxed-module fakeram7_2048x39 {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Elaborate and flatten
+synth -top $top -flatten -run :fine
+
+# Stop on multiple drivers
+# Yosys keeps one driver of a net that several processes drive, and the logic
+# behind the others is then swept away without an error.
+tee -o $reports/synth_elaboration_check.txt check -assert
+
+# Gate enable registers
+# The test enable is tied low here and joined to scan_en when the flops are
+# replaced by scan flops, so that gated registers shift.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(GATE_MIN_FLOPS)
+
+# Map to generic gates
+synth -top $top -run fine:check -noabc
+opt -purge
+
+# Name flops after their registers
+splitnets
+yosys rename -wire t:*DFF*
+
+# Map flops
+# DFFHQx4 is the only plain flop with Q. Keeping it out leaves every flop a
+# DFFHQN, which has the scan twin SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set dont_use_args {}
+foreach cell $dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+set liberty_args {}
+foreach lib $cell_libs {
+    lappend liberty_args -liberty $lib
+}
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+
+# Map logic for delay
+setundef -zero
+set constraint_file $results/abc.constr
+set constraint [open $constraint_file w]
+puts $constraint "set_driving_cell BUFx4_ASAP7_75t_R"
+puts $constraint "set_load 10"
+close $constraint
+abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+
+# Clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+opt_clean -purge
+
+# Check and report
+tee -o $reports/synth_check.txt check -assert -mapped
+set stat_args $liberty_args
+foreach lib [concat $::env(CLOCK_CELL_LIBS) $::env(SRAM_LIB)] {
+    lappend stat_args -liberty $lib
+}
+tee -o $reports/synth_stat.txt stat {*}$stat_args
+
+# Write the netlist
+write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v

@@ -1,0 +1,7 @@
+run,rtl,stage_reached,clk_det_wns_ps,clk_det_tns_ps,clk_smp_wns_ps,clk_smp_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,record
+r01_first_synthesis,sector manager placeholder,synthesis,,,,,,,,20405,r01_first_synthesis.rst
+r02_sector_manager_drivers,complete,synthesis stopped,,,,,,,,,r02_sector_manager_drivers.rst
+r03_trial_placement,sector manager placeholder,placement,-0.1,-0.1,378.2,0.0,-3.7,not routed,not run,21524,r03_trial_placement.rst
+r04_trial_clock_tree,sector manager placeholder,clock tree,-0.7,-0.7,348.7,0.0,-386.8,not routed,not run,22614,r04_trial_clock_tree.rst
+r05_placement,complete,placement,3.8,0.0,352.0,0.0,17.2,not routed,not run,22827,r05_placement.rst
+r06_trial_clock_tree,complete,clock tree,0.2,0.0,265.2,0.0,-0.8,not routed,not run,23985,r06_trial_clock_tree.rst
