@@ -21,7 +21,7 @@ include scripts/scripts.mk
 
 # Test command of the README
 .PHONY: ci unit-tests
-CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants,goals
+CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants,goals
 
 unit-tests:
 	tests/unit/detector/run.sh

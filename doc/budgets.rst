@@ -36,8 +36,11 @@ below the row is H - 166.6 um high.
      - 13.6 um
      - 126.0 um
 
-The outline is to be set from the cell area of the first synthesis run and is
-frozen at RTL freeze.
+The first synthesis of the full RTL (run r05 of the runs table) gave
+19,547 um2 of standard cells without the buffers that ABC inserts, 30% above
+the top of the estimate. At 53% utilization and 1.6:1 that gives a core of
+483.8 x 300.8 um (die 488.2 x 305.1 um), nine channels of 15.36 um, and a band
+of 134.2 um below the SRAM row. The outline is frozen at RTL freeze.
 
 Channels
 --------
@@ -169,6 +172,23 @@ The first synthesis of the full RTL (the run recorded in the runs table as
 the first synthesis) gave 28,116 flops, 56% more than planned. The detectors
 hold 7,500 each, because every step of a job carries its own settings and the
 three units keep registered branch costs and metrics beside the buffers above.
+
+``NUM_DET`` stays at 3. The same synthesis has 141,815 logic cells (178,003
+with the ABC buffers) against the planned 100,000, so the block is already
+near the 1.5 times that synthesis may hold. A fourth detector adds about 7,500
+flops and about 35,000 logic cells, which would take synthesis past that bar,
+and two detectors give only
+1.13 passes of capacity per sector against the goal of 1.69. The sustained
+workload with three detectors measures 1.692 (see *Pool throughput*).
+
+The same netlist gives an early idle estimate. In idle the detector root
+gates and the bank gates are closed, which stops 23,800 flops. The 3,205
+flops directly behind the root gate of the rest of clk_det, the 32 flops of
+the ingress input stage, the 62 flops of the pclk domain and 22 flops on the
+raw clocks stay clocked, 11.8% of 28,124, against the 10% budget. Most of
+them have a synchronous reset, which the synthesis clock-gate inference
+leaves ungated. The idle power ratio itself is to be measured on the routed
+netlist.
 
 A chain holds at most 500 flops and stays within one clock domain. The
 clk_smp domain has about 700 flops, most of them the FIFO's 16 words of 39

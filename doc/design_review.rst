@@ -8,8 +8,8 @@ requirement, lose or corrupt data, or hang. A minor one costs a margin or
 misstates a figure. The fix is part of the design as specified, and where a
 finding has no fix the table gives the reason.
 
-No test or run named below exists yet. A finding stays open until the test or
-run that is to cover it has passed and its record is in ``runs/``.
+A finding stays open until the test or run that is to cover it has passed.
+The table after the findings gives the state of each.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,67 @@ run that is to cover it has passed and its record is in ``runs/``.
        roughly 75 ps, which fits the 551 ps output budget.
      - the insertion-delay measurement of the trial and routed trees, and the
        retire port paths in sign-off timing
+
+State of the coverage
+---------------------
+
+The bench runs named below are those of the top-level testbench, which pass
+on the RTL in ``signoff run --only bench``. The Murphi models pass in
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - id
+     - what has run
+     - state
+   * - R1, R2
+     - ``test=detect`` checks every LLR of five cases bit exact on every pass,
+       with segments spread over the three detectors; ``test=workload`` checks
+       every pass-1 word of nine full sectors and prints both figures
+     - covered
+   * - R3, R4, R12, R13
+     - both Murphi models; ``test=evict`` in every state of the eviction
+       table, with either return stream first
+     - covered
+   * - R5, R6
+     - ``test=ingress``; ``test=reset_smp``, ``test=reset_det`` and
+       ``test=reset_apb``, with an access right after each reset
+     - covered
+   * - R7, R20
+     - trial tree of run r06: clk_det insertion 682.8 ps and skew 133.1 ps
+     - open, listed in the pending items
+   * - R8
+     - early estimate from run r05: 11.8% of flops clocked in idle
+     - open until the idle ratio is measured
+   * - R9
+     - run r05: 28,124 flops and 141,815 logic cells; 64 scan chains
+     - covered, the plan's counts corrected
+   * - R10, R11
+     - placement timing of run r05 only; no routed sign-off timing yet
+     - open
+   * - R14
+     - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
+       retires dropped
+     - covered
+   * - R15
+     - ``test=workload``: pool 1.692, completed 1.000
+     - open, listed in the pending items
+   * - R16
+     - every bench run from three random power-up states in Verilator; no
+       gate-level or four-state simulation yet
+     - open
+   * - R17
+     - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
+       states with ``scan_clk`` static
+     - covered
+   * - R18
+     - ``test=reset_det`` with ``rst_det_n`` asserted while every detector is
+       busy and streams are under way, then two sectors checked bit exact
+     - covered
+   * - R19
+     - ``test=detect`` runs sectors of different taps and scaling back to back
+       on the same detectors, and the detector unit test overlaps two such jobs
+     - covered
+

@@ -18,8 +18,8 @@ the trial clk_det tree misses its insertion-delay and skew limits.
 ## Targets and results
 
 Figures name the run that made them: `r05` and `r06` are records in `runs/`,
-`bench` is `signoff run --only lock,design,bench,mutants` on the commit that
-carries this README.
+`bench` is `signoff run --only lock,design,bench,coverage,mutants,goals` on the
+commit that carries this README.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -27,6 +27,7 @@ carries this README.
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
 | testbench runs on RTL | all pass | 11 of 11 | bench | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | bench | met |
+| RTL coverage, lines and branches | 90%, 90% | 99.9%, 99.7% | bench | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 141,815 logic cells (178,003 with ABC buffers) | r05 | within the bar |
 | flops | about 18,000 planned | 28,116 | r05 | plan corrected |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 483.8 x 300.8 um) | r05 | met |
@@ -56,7 +57,7 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model and unit tests, the OCC pulse simulation, `signoff run --only lock,design,bench,mutants,goals`, the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
+| `make ci` | the test command: reference-model and unit tests, the OCC pulse simulation, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make model` | the Murphi protocol models (outside CI) |
