@@ -1,12 +1,13 @@
 Faial-DET design review
 =======================
 
-The design was reviewed against the requirements before any RTL was written.
-Each finding below is a fault shown by a concrete case worked through the
-design, with its own numbers. A serious finding makes the block break a
-requirement, lose or corrupt data, or hang. A minor one costs a margin or
-misstates a figure. The fix is part of the design as specified, and where a
-finding has no fix the table gives the reason.
+Each finding below is a fault of the plan, shown by a concrete case worked
+through it against the requirements, with its own numbers. R1 to R14 were
+found before the RTL was written, and R15 to R20 while it was being written.
+A serious finding makes the block break a requirement, lose or corrupt data,
+or hang. A minor one costs a margin or misstates a figure. The fix is part of
+the design as specified, and where a finding has no fix the table gives the
+reason.
 
 A finding stays open until the test or run that is to cover it has passed.
 The table after the findings gives the state of each.
