@@ -14,6 +14,7 @@
     bit  dec_hold_new = 0;
     bit  dec_distinct_hd = 0;
     bit  dec_quiet = 0;
+    int  dec_zero_tail_sector = -1;
 
     // dec_rd receiver state
     int          rd_job = -1;
@@ -65,6 +66,16 @@
         bind_job(j);
     endtask
 
+    // Take the zero words that end a job as the rest of a stream that the block gave up
+    function automatic void mark_zero_tail(input int j);
+        int first;
+        first = job_size[j];
+        while (first > 0 && word_store[job_base[j] + first - 1] == '0)
+            first--;
+        if (first < job_size[j])
+            job_zero_from[j] = first;
+    endfunction
+
     // Close a job at dec_rd_last and prepare its returns
     task automatic rd_finish(input int j);
         int l;
@@ -73,6 +84,8 @@
         job_taken[j] = 1;
         job_taken_cycle[j] = det_cycle;
         word_fill = job_base[j] + job_size[j];
+        if (job_sector[j] == dec_zero_tail_sector && job_sector[j] >= 0 && job_zero_from[j] < 0)
+            mark_zero_tail(j);
         l = job_size[j] / 4;
         if (job_size[j] % 4 != 0 || l < 8 || l > 1024)
             fail($sformatf("dec_rd job %0d ends after %0d words, not 4L with L from 8 to 1024", j, job_size[j]));
