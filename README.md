@@ -65,8 +65,11 @@ Debian package `rumur`.
 | `make synth floorplan pdn scan global_place stitch place cts` | flow stages, each saving a database under `build/faial_det/` |
 | `make clock-report` | insertion delay and skew of each fast domain on the clock-tree database |
 
-Make `build/` a link to a cache folder if you want builds to survive a fresh
-checkout; a stage is redone only when the content of its inputs changes.
+`make ci` took about 37 minutes on 8 threads from a clean checkout, most of
+it in global placement (11 minutes), `signoff run --early` (about 12 minutes)
+and mutants (9 minutes). Make `build/` a link to a cache folder if you want
+builds to survive a fresh checkout; a stage is redone only when the content
+of its inputs changes.
 
 ## Layout of the repository
 
