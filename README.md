@@ -66,7 +66,8 @@ Debian package `rumur`.
 | `make clock-report` | insertion delay and skew of each fast domain on the clock-tree database |
 
 `make ci` took about 37 minutes on 8 threads from a clean checkout, most of
-it in global placement (11 minutes), `signoff run --early` (about 12 minutes)
+it in global placement (11 minutes), the constraint checks with `signoff run
+--early` (10 minutes together)
 and mutants (9 minutes). Make `build/` a link to a cache folder if you want
 builds to survive a fresh checkout; a stage is redone only when the content
 of its inputs changes.
