@@ -12,13 +12,53 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # M5 and above.
 set_wire_rc -clock -layer M5
 
-# Build the tree from SLVT buffers
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Size the clock gates
+# Root, bank and SRAM gates drive a trunk or a long channel wire and take the
+# strongest plain gate. The gates that synthesis inferred drive their
+# registers, mostly without a buffer between.
+set root_gate [$db findMaster $::env(CLOCK_ROOT_GATE)]
+set leaf_gate [$db findMaster $::env(CLOCK_LEAF_GATE)]
+set gate_nets {}
+set direct 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set bank [string match u_bank_* $name]
+    if {$bank || [string match u_occ_* $name]} {
+        $inst swapMaster $root_gate
+    } else {
+        $inst swapMaster $leaf_gate
+    }
+
+    # Choose the nets that get a tree
+    # A bank gate and a gate with few registers drive them directly, since a
+    # tree below them adds two or three buffer levels to the latest sinks.
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {!$bank && $sinks > $::env(CLOCK_DIRECT_MAX)} {
+        lappend gate_nets [$net getName]
+    } else {
+        incr direct
+    }
+}
+lappend gate_nets [[[[$block findInst u_pclk_mux.u_ao22] findITerm Y] getNet] getName]
+puts "cts: [llength $gate_nets] nets get a tree, $direct gates drive their registers directly"
+
+# Build the trees below the root gates
+# The clock ports and the OCC multiplexer outputs are left out, because the
+# OCCs and their root gates sit beside the clock pins and need no buffer.
 # Each SRAM hangs on its own clock gate, a sink of the register tree, so it
-# stays connected and gets no macro tree of its own. With the SRAM pins
-# taken off during the build, their gates were balanced as empty branches
-# and clocked the SRAMs up to 700 ps late.
+# gets no macro tree of its own.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-    -sink_clustering_enable -obstruction_aware -repair_clock_nets
+    -sink_clustering_enable -obstruction_aware -clk_nets [join $gate_nets " "]
 
 # Legalize the tree
 # The builder can drop buffers over an SRAM or a blocked channel, which lies

@@ -124,6 +124,14 @@ foreach inst $macros {
     set x [expr {$core_llx + $channel * (1 + $index / 2) + $index * $macro_width}]
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $macro_y]] \
         -orientation $orientation
+
+    # Raise a macro that landed a whole pitch low
+    # One M4 pitch up keeps its pins on the same tracks.
+    if {[$core yMax] - [[$inst getBBox] yMax] >= $m4_pitch * $dbu} {
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation $origin_x [expr {$origin_y + round($m4_pitch * $dbu)}]
+    }
     $inst setPlacementStatus FIRM
     incr index
 }

@@ -19,5 +19,61 @@ source $::env(FLOW_SCRIPTS)/pins.tcl
 # Place for timing and routing
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Fence the clock controllers and the retire outputs
+# occ_det and its root gates sit within 20 um of the clk_det pin and occ_smp
+# beside clk_smp, so that no tree runs ahead of a root gate. The retire output
+# registers sit at the south end of channel 8, to avoid the farthest clock
+# sink of the block at the top of that channel. The fences are drawn after
+# global placement, whose density model diverges on regions this small, and
+# detailed placement legalizes the cells inside them.
+proc pin_centre {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc fence {name patterns x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "fence $name: no instance matches $patterns"
+    }
+    puts "fence $name: $count instances in ([expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]) ([expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]) um"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set fence_half [expr {8 * $dbu}]
+
+lassign [pin_centre clk_det] pin_x pin_y
+fence occ_det {u_occ_det.*} [expr {$pin_x - $fence_half}] [$core yMin] \
+    [expr {$pin_x + $fence_half}] [expr {[$core yMin] + $fence_half}]
+
+lassign [pin_centre clk_smp] pin_x pin_y
+set band_top [expr {round(($row_bottom / double($dbu) - $::env(MACRO_HALO)) * $dbu)}]
+set smp_top [expr {min($pin_y + $fence_half, $band_top)}]
+fence occ_smp {u_occ_smp.*} [$core xMin] [expr {$smp_top - 2 * $fence_half}] \
+    [expr {[$core xMin] + 2 * $fence_half}] $smp_top
+
+set retire_x1 [expr {round(($channel8_x1 + $::env(MACRO_HALO)) * $dbu)}]
+set retire_x2 [expr {round(($channel8_x2 - $::env(MACRO_HALO)) * $dbu)}]
+set retire_y1 [expr {$row_bottom - 6 * $dbu}]
+fence retire_out {ret_valid* ret_data* ret_last*} \
+    $retire_x1 $retire_y1 $retire_x2 [expr {$retire_y1 + 12 * $dbu}]
+
 # Write the database
 write_db $results/5_1_global_place.odb

@@ -25,9 +25,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the upper via arrays
-# The default arrays between M6 and M7 break the V6 spacing rule, and those
-# between M8 and M9 break the wide-via rules, so both get a cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# The default arrays between M6 and M7 stand 34 nm apart against the 45 nm
+# V6 spacing rule, and those between M8 and M9 break the wide-via rules, so
+# both get a cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -26,15 +26,16 @@ set channel8_x2 [expr {[lindex $sram_boxes end 0] / double($dbu)}]
 
 # Assign each interface to its side
 # APB takes the west half of the south edge and test the east half, on
-# either side of the clk_det entry at the centre.
+# either side of the clk_det and scan_clk entry at the centre, where occ_det
+# multiplexes them.
 set centre [expr {($core_llx + $core_urx) / 2.0}]
 set sides [list \
     west [list smp_* clk_smp rst_smp_n] [format "left:%.3f-%.3f" $core_lly $band_top] \
     east [list dec_*] [format "right:%.3f-%.3f" $core_lly $band_top] \
     north [list ret_*] [format "top:%.3f-%.3f" $channel8_x1 $channel8_x2] \
-    south [list clk_det rst_det_n] [format "bottom:%.3f-%.3f" [expr {$centre - 5}] [expr {$centre + 5}]] \
+    south [list clk_det rst_det_n scan_clk] [format "bottom:%.3f-%.3f" [expr {$centre - 5}] [expr {$centre + 5}]] \
     south [list apb_* pclk rst_apb_n] [format "bottom:%.3f-%.3f" $core_llx [expr {$centre - 10}]] \
-    south [list scan_* test_mode] [format "bottom:%.3f-%.3f" [expr {$centre + 10}] $core_urx]]
+    south [list scan_in* scan_out* scan_en test_mode] [format "bottom:%.3f-%.3f" [expr {$centre + 10}] $core_urx]]
 set assigned {}
 foreach {side patterns region} $sides {
     set names {}

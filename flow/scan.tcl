@@ -30,12 +30,19 @@ if {$scan_enable eq "NULL"} {
 
 # Replace each DFFHQN by its scan twin
 # SDFH keeps D, CLK and QN and adds SE and SI. SI stays open until the
-# chains are stitched after global placement.
+# chains are stitched after global placement. The OCC gate enables stay
+# plain flops, because a shifted 1 there would pass the first root edge of
+# capture as a third pulse. They load the closed capture window while
+# shifting instead.
 set replaced 0
 set kept {}
 foreach name $shift_flops {
     set inst [$block findInst $name]
     set master_name [[$inst getMaster] getName]
+    if {[string match {u_occ_*.gen_gate*.enable*} $name]} {
+        lappend kept "$name $master_name OCC gate enable"
+        continue
+    }
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
         lappend kept "$name $master_name"
         continue

@@ -25,13 +25,23 @@ synth -top $top -flatten -run :fine
 # behind the others is then swept away without an error.
 tee -o $reports/synth_elaboration_check.txt check -assert
 
-# Gate enable registers
-# The test enable is tied low here and joined to scan_en when the flops are
-# replaced by scan flops, so that gated registers shift.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(GATE_MIN_FLOPS)
-
 # Map to generic gates
 synth -top $top -run fine:check -noabc
+opt -purge
+
+# Gate enable registers
+# Gating runs on single-bit flops, so that the size threshold counts bits and
+# not multi-bit cells. A synchronous reset that overrides the enable is folded
+# into data and enable first, since Yosys would otherwise drop the enable of
+# such a register. The gates are SLVT like every clock cell, because each one
+# lies on the insertion-delay path of its registers. The test enable is tied
+# low here and joined to scan_en when the flops are replaced by scan flops,
+# so that gated registers shift.
+techmap -map [file dirname [info script]]/enable_map.v
+techmap
+opt_merge
+opt_clean
+clockgate -pos ICGx2_ASAP7_75t_SL ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(GATE_MIN_FLOPS)
 opt -purge
 
 # Name flops after their registers

@@ -247,7 +247,7 @@ set sides {
     {smp_* west} {clk_smp west} {rst_smp_n west}
     {dec_* east}
     {ret_* north}
-    {clk_det south_centre} {rst_det_n south_centre}
+    {clk_det south_centre} {rst_det_n south_centre} {scan_clk south_centre}
     {apb_* south} {pclk south} {rst_apb_n south}
     {scan_* south} {test_mode south}
 }

@@ -29,7 +29,21 @@ foreach {clock setting} $domains {
     create_clock -name $clock -period [lindex $setting 0] [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Load parasitics
+# A routed database is measured with its extracted SPEF, and a placed one
+# with wire estimates.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        puts "FAIL inputs: $::env(SPEF) is missing"
+        exit 1
+    }
+    read_spef $::env(SPEF)
+    puts "INFO parasitics from $::env(SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "INFO parasitics estimated from placement"
+}
 report_wns
 
 set report [open $::env(REPORTS_DIR)/clock_report.txt w]
@@ -39,7 +53,8 @@ foreach {clock setting} $domains {
 
     # Find the sinks behind the OCC multiplexer
     # Walk the tree from the multiplexer output through buffers, inverters
-    # and clock gates; every other input pin reached is a sink.
+    # and clock gates; every other input pin reached is a sink. Sinks reached
+    # before any clock gate are the OCC's gate enables.
     set mux [$block findInst $occ.u_mux.u_ao22]
     if {$mux eq "NULL"} {
         puts "FAIL $clock: no multiplexer $occ.u_mux.u_ao22"
@@ -47,9 +62,10 @@ foreach {clock setting} $domains {
         continue
     }
     set behind [dict create]
-    set nets [list [[$mux findITerm Y] getNet]]
+    set at_root [dict create]
+    set nets [list [list [[$mux findITerm Y] getNet] 0]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net gated
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -60,11 +76,13 @@ foreach {clock setting} $domains {
             if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend nets [list [$output getNet] [expr {$gated || [string match ICG* $master]}]]
                     }
                 }
-            } else {
+            } elseif {$gated} {
                 dict set behind "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            } else {
+                dict set at_root "[$inst getName]/[[$iterm getMTerm] getName]" 1
             }
         }
     }
@@ -72,6 +90,7 @@ foreach {clock setting} $domains {
     # Collect arrivals at every register clock pin
     set tree {}
     set raw {}
+    set enables {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -105,6 +124,8 @@ foreach {clock setting} $domains {
         set key "[$inst getName]/[get_property $pin lib_pin_name]"
         if {[dict exists $behind $key]} {
             lappend tree [list $arrival [get_full_name $pin]]
+        } elseif {[dict exists $at_root $key]} {
+            lappend enables [list $arrival [get_full_name $pin]]
         } else {
             lappend raw [list $arrival [get_full_name $pin]]
         }
@@ -116,8 +137,10 @@ foreach {clock setting} $domains {
     }
 
     # Compare with the limits
-    # The OCC's own flops run on the raw clock ahead of the multiplexer and
-    # are listed apart: they are no sinks of the domain's tree.
+    # The OCC's own flops are listed apart: they are no sinks of the domain's
+    # tree. Some run on the raw clock ahead of the multiplexer, and the gate
+    # enables sit on the multiplexer output beside the root gates, which they
+    # alone load.
     set tree [lsort -real -index 0 $tree]
     set earliest [lindex $tree 0]
     set latest [lindex $tree end]
@@ -141,7 +164,8 @@ foreach {clock setting} $domains {
     set line [format "INFO %s flops alone: %.1f to %.1f ps" $clock [lindex $flops 0 0] [lindex $flops end 0]]
     puts $line
     puts $report $line
-    set line [format "INFO %s %d sinks behind the OCC, %d on the raw clock" $clock [llength $tree] [llength $raw]]
+    set line [format "INFO %s %d sinks behind the root gates, %d gate enables on the OCC output, %d on the raw clock" \
+        $clock [llength $tree] [llength $enables] [llength $raw]]
     puts $line
     puts $report $line
 }

@@ -3,6 +3,7 @@
 CHECK_DATABASE ?= $(FLOW_DIR)/5_2_stitch.odb
 GRID_DATABASE ?= $(FLOW_DIR)/4_scan.odb
 CLOCK_DATABASE ?= $(FLOW_DIR)/6_cts.odb
+CLOCK_SPEF ?=
 STA_UNMATCHED := STA-0349|STA-0363|STA-0366|STA-0471|STA-0351|STA-0364|not found
 
 .PHONY: check-floorplan check-floorplan-case clock-report ci-checks ci-flow
@@ -24,7 +25,7 @@ check-floorplan-case:
 
 clock-report:
 	@echo "clock-report: $(CLOCK_DATABASE)"
-	@$(FLOW_ENV) DATABASE=$(CLOCK_DATABASE) $(OPENROAD) scripts/clock_report.tcl
+	@$(FLOW_ENV) DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl
 
 # Check constraints of every mode, macros and supplies
 # The four constraint sessions run side by side.
