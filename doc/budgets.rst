@@ -36,11 +36,30 @@ below the row is H - 166.6 um high.
      - 13.6 um
      - 126.0 um
 
-The first synthesis of the full RTL (run r05 of the runs table) gave
-19,547 um2 of standard cells without the buffers that ABC inserts, 30% above
-the top of the estimate. At 53% utilization and 1.6:1 that gives a core of
-483.8 x 300.8 um (die 488.2 x 305.1 um), nine channels of 15.36 um, and a band
-of 134.2 um below the SRAM row. The outline is frozen at RTL freeze.
+The synthesis of run r07, which infers clock gates by bit, gave 15,456 um2
+of standard cells without the buffers that ABC inserts, 3% above the top of
+the estimate. With 57,579 um2 of SRAM at 53% utilization the core needs
+137,816 um2, and at 1.6:1 with a 2.16 um margin the die height h follows from
+(1.6 h - 4.32)(h - 4.32) = 137,816 um2. Rounded to whole rows and sites, that
+gives the frozen outline below, nine channels of 13.92 um (the core width less
+17 macros of 20.33 um, over nine) and a band of 126.1 um below the SRAM row.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 475.200 x 297.000 um
+   * - core
+     - 470.880 x 292.680 um, 2.16 um inside the die
+   * - starting utilization
+     - 0.530 (15,456 um2 of cells and 57,579 um2 of SRAM)
+   * - channel width
+     - 13.92 um
+
+The outline was frozen at RTL freeze. The flow takes it from ``DIE_SIZE`` and
+reports how far the derivation from the current netlist has moved from it.
 
 Channels
 --------
@@ -173,22 +192,29 @@ the first synthesis) gave 28,116 flops, 56% more than planned. The detectors
 hold 7,500 each, because every step of a job carries its own settings and the
 three units keep registered branch costs and metrics beside the buffers above.
 
-``NUM_DET`` stays at 3. The same synthesis has 141,815 logic cells (178,003
-with the ABC buffers) against the planned 100,000, so the block is already
-near the 1.5 times that synthesis may hold. A fourth detector adds about 7,500
-flops and about 35,000 logic cells, which would take synthesis past that bar,
-and two detectors give only
-1.13 passes of capacity per sector against the goal of 1.69. The sustained
-workload with three detectors measures 1.692 (see *Pool throughput*).
+``NUM_DET`` stays at 3. The first synthesis had 141,815 logic cells (178,003
+with the ABC buffers) against the planned 100,000, near the 1.5 times that
+synthesis may hold, and a fourth detector adds about 7,500 flops and 35,000
+logic cells. Two detectors give only 1.13 passes of capacity per sector
+against the goal of 1.69. The sustained workload with three detectors
+measures 1.692 (see *Pool throughput*). Since clock gates are inferred by
+bit, synthesis gives 102,235 cells with the ABC buffers (run r07), because the
+enable multiplexers of gated registers are gone.
 
-The same netlist gives an early idle estimate. In idle the detector root
-gates and the bank gates are closed, which stops 23,800 flops. The 3,205
-flops directly behind the root gate of the rest of clk_det, the 32 flops of
-the ingress input stage, the 62 flops of the pclk domain and 22 flops on the
-raw clocks stay clocked, 11.8% of 28,124, against the 10% budget. Most of
-them have a synchronous reset, which the synthesis clock-gate inference
-leaves ungated. The idle power ratio itself is to be measured on the routed
-netlist.
+Idle estimate
+-------------
+
+In idle the detector root gates and the bank gates are closed, and the
+inferred gates close with their enables. Run r07 counts the flops that no
+gate stops: 592 directly behind the root gate of the rest of clk_det, 48 in
+the two clk_smp branches, 11 on pclk and 18 OCC and reset synchronizer flops
+on the raw clocks, 669 of 28,115 or 2.4%, against the 10% budget. The count
+takes every flop behind an inferred gate as stopped, which holds only where
+that gate's enable is low in idle. The idle power ratio itself is measured by
+``make idle-ratio``.
+
+Chain count
+-----------
 
 A chain holds at most 500 flops and stays within one clock domain. The
 clk_smp domain has about 700 flops, most of them the FIFO's 16 words of 39

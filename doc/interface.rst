@@ -314,7 +314,7 @@ Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage synchronizer. A reset must be held for at least four
 cycles of its own clock, with that clock running. Because of the
 synchronizers, a port keeps behaving as in reset for a few cycles after the
-reset port is released: a sample pair within three ``clk_smp`` cycles of the
+reset port is released: a sample pair within four ``clk_smp`` cycles of the
 release of ``rst_smp_n`` may be dropped, an APB transfer that starts within
 eight ``pclk`` cycles of the release of ``rst_det_n`` or ``rst_apb_n`` may
 complete with ``apb_pslverr``, and ``dec_wr_ready`` and ``dec_hd_ready`` rise

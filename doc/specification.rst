@@ -368,6 +368,12 @@ edge, so neighbours are placed back to back and mirrored (``MX`` and ``R180``)
 with their clock, address and control pins at the south end. Every pin edge
 faces one of nine vertical channels.
 
+The RTL is frozen, and with it the outline: a die of 475.200 x 297.000 um
+with a core of 470.880 x 292.680 um and nine channels of 13.92 um. The
+derivation from the cell area of the freeze synthesis is given in the
+budgets. An RTL change after the freeze needs a reason from a report, a
+review or a failing test, and the flow keeps the die at this size.
+
 .. list-table::
    :header-rows: 1
 

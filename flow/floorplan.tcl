@@ -49,6 +49,15 @@ set row_height 0.270
 set site_width 0.054
 set die_height [expr {round($die_height / $row_height) * $row_height}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+
+# Keep the frozen outline
+# From RTL freeze the die no longer follows the cell area, and the
+# derivation above only reports how far the frozen outline has moved from it.
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+    puts [format "floorplan: derived die %.3f x %.3f um, frozen die %s um" $die_width $die_height \
+        [join $::env(DIE_SIZE) " x "]]
+    lassign $::env(DIE_SIZE) die_width die_height
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

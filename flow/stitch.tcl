@@ -133,8 +133,16 @@ foreach chain $chains {
             $output connect $source
         }
     }
+    # Free the output from its tie net
+    # Synthesis can name the block's constant 0 after a tied scan output. The
+    # net keeps its loads once the port moves to the chain end, so it is
+    # renamed, or the written netlist drives the port twice.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tie [$scan_out getNet]
     $scan_out disconnect
+    if {$tie ne "NULL" && [llength [$tie getITerms]] > 0} {
+        $tie rename scan_out_tie
+    }
     $scan_out connect $source
 
     puts $record "$index $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"

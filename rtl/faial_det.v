@@ -78,7 +78,7 @@ module faial_det #(
     wire                           clk_ingress;
     wire                           det_rst_in_smp;
     reg  [1:0]                     det_rst_stretch;
-    wire                           ingress_rst;
+    reg                            ingress_rst;
 
     // Ingress path
     wire                           ingress_gate_enable;
@@ -288,7 +288,12 @@ module faial_det #(
         det_rst_stretch <= {det_rst_stretch[0], det_rst_in_smp};
     end
 
-    assign ingress_rst = rst_smp | det_rst_in_smp | (|det_rst_stretch);
+    // Register the combined ingress reset
+    // The FIFO synchronizes it into clk_det, and an OR of three flops could
+    // glitch there as one input falls while another rises.
+    always @(posedge clk_input) begin
+        ingress_rst <= rst_smp | det_rst_in_smp | (|det_rst_stretch);
+    end
 
     // Control the clk_smp branches
     assign smp_gate_enable = {ingress_gate_enable, 1'b1};

@@ -1,6 +1,11 @@
 include = "signoff/faial_det.limits.toml"
 design = "design.json"
 
+# Flow folder
+# A trial flow in another folder is judged with -D flow_dir=build/NAME.
+[vars]
+flow_dir = "build/faial_det"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.v"]
@@ -24,6 +29,171 @@ stage = "layout"
 reason = "scan flops, their chains and the test enables of the inferred clock gates are added on the database after synthesis"
 
 [files]
-synth = "build/faial_det/1_synth.v"
-odb = "build/faial_det/final.odb"
-gds = "build/faial_det/final.gds"
+synth = "$flow_dir/1_synth.v"
+odb = "$flow_dir/final.odb"
+gds = "$flow_dir/final.gds"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_det_n", "rst_smp_n", "rst_apb_n"]
+to = ["u_rst_det_sync.stage1", "u_rst_det_sync.stage2", "u_rst_smp_sync.stage1", "u_rst_smp_sync.stage2", "u_rst_apb_sync.stage1", "u_rst_apb_sync.stage2"]
+stages = 2
+modes = ["func"]
+reason = "Each reset port clears its domain's two-stage synchronizer asynchronously and is released on the second edge of the domain clock."
+
+# Resets in test mode
+[[crossing]]
+scheme = "other"
+from = ["rst_det_n", "rst_smp_n", "rst_apb_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses every reset synchronizer, so the tester drives each domain's reset straight from its port. It is set before scan_en falls and held through the capture pulses."
+
+# Scan outputs
+# Name the chain ends by their QN nets, which synthesis leaves unnamed (_N_),
+# because the ends move with every stitch. No port name starts with "_", so the
+# entry makes no input asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["_*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "scan_out is read only by the tester. It strobes the chain ends after the capture pulses, once they are stable, and nothing samples them in function."
+
+# Sample FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.u_wr_gray_sync.d"]
+to = ["u_sample_fifo.u_wr_gray_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The write pointer crosses to clk_det in Gray code, so at most one bit changes at a time."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.rd_gray", "u_sample_fifo.rd_binary"]
+to = ["u_sample_fifo.u_rd_gray_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The read pointer crosses to clk_smp in Gray code. Synthesis merges its top bit with the equal top bit of the binary pointer."
+
+# Sample FIFO reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.clear_request"]
+to = ["u_sample_fifo.u_clear_request_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The clear request is a level that stays up until its acknowledgement returns."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.clear_request_seen"]
+to = ["u_sample_fifo.u_clear_done_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The write side returns the clear request it has seen as a level, which closes the handshake."
+
+# Ingress reset into clk_det
+[[crossing]]
+scheme = "synchroniser"
+from = ["ingress_rst"]
+to = ["u_sample_fifo.u_wr_rst_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The combined ingress reset is registered in clk_smp and crosses as a level, which the read side holds until the write side leaves reset."
+
+# clk_det reset into the other domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_det_sync.stage2"]
+to = ["u_det_rst_sync.stage1", "u_apb_regs.completer.det_rst_sync.stage1"]
+stages = 2
+modes = ["func"]
+reason = "The synchronized clk_det reset is a level. It resets ingress with the FIFO in clk_smp, and refuses APB transfers in pclk."
+
+# Sample FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.memory"]
+modes = ["func", "capture"]
+reason = "A word is written before the write pointer that covers it, and is read only once that pointer has passed its synchronizer, so it is stable while clk_det reads it."
+
+# APB request and acknowledgement
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.completer.request"]
+to = ["u_apb_regs.register_file.request_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The request is a level that falls only after its acknowledgement has been seen."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge"]
+to = ["u_apb_regs.completer.ack_sync.stage1"]
+stages = 2
+modes = ["func", "capture"]
+reason = "The acknowledgement is a level that falls only after the request has fallen."
+
+# APB held fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.completer.request_index", "u_apb_regs.completer.request_write", "u_apb_regs.completer.request_wdata"]
+to = ["u_apb_regs.register_file.access_index", "u_apb_regs.register_file.access_write", "u_apb_regs.register_file.access_wdata"]
+modes = ["func", "capture"]
+reason = "The fields are loaded with the request and held until its acknowledgement. clk_det takes them only once the synchronized request is seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.completer.response_data", "u_apb_regs.completer.response_error"]
+to = ["u_apb_regs.completer.prdata_q", "u_apb_regs.completer.error_q"]
+modes = ["func", "capture"]
+reason = "The response is written with the acknowledgement and held until the next request. The completer takes it only once the synchronized acknowledgement is seen."
+
+# OCC capture counters while shifting
+[[crossing]]
+scheme = "static"
+from = ["u_occ_det.capture_count", "u_occ_smp.capture_count"]
+to = ["u_occ_det.gen_gate[*].u_gate.enable", "u_occ_smp.gen_gate[*].u_gate.enable"]
+modes = ["shift"]
+reason = "While scan_en is 1 its synchronizer holds each capture counter at 0, so the capture window that the scan_clk enable flops load stays shut. The counter moves only after scan_en falls, when scan_clk no longer reaches the root."
+
+# Power and IR drop
+# Average over the steady part of the workload, from the fifth sector start on,
+# so that the drop is taken at full load.
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# Bump feeds
+# One point a bump, on the M9 strap centres (VSS 10 um and VDD 35 um east of
+# the core's west edge, 50 um pitch) in rows 50 um apart, the first 25 um north
+# of the core's south edge. The list fits a core with the 2.16 um margin from
+# 460.8 to 485.8 um wide and 275 to 325 um tall. Outside that range, read the
+# straps again from the power grid database and redo the list.
+[power.sources]
+VDD = [
+    ["M9", 37.16, 27.16], ["M9", 37.16, 77.16], ["M9", 37.16, 127.16], ["M9", 37.16, 177.16], ["M9", 37.16, 227.16], ["M9", 37.16, 277.16],
+    ["M9", 87.16, 27.16], ["M9", 87.16, 77.16], ["M9", 87.16, 127.16], ["M9", 87.16, 177.16], ["M9", 87.16, 227.16], ["M9", 87.16, 277.16],
+    ["M9", 137.16, 27.16], ["M9", 137.16, 77.16], ["M9", 137.16, 127.16], ["M9", 137.16, 177.16], ["M9", 137.16, 227.16], ["M9", 137.16, 277.16],
+    ["M9", 187.16, 27.16], ["M9", 187.16, 77.16], ["M9", 187.16, 127.16], ["M9", 187.16, 177.16], ["M9", 187.16, 227.16], ["M9", 187.16, 277.16],
+    ["M9", 237.16, 27.16], ["M9", 237.16, 77.16], ["M9", 237.16, 127.16], ["M9", 237.16, 177.16], ["M9", 237.16, 227.16], ["M9", 237.16, 277.16],
+    ["M9", 287.16, 27.16], ["M9", 287.16, 77.16], ["M9", 287.16, 127.16], ["M9", 287.16, 177.16], ["M9", 287.16, 227.16], ["M9", 287.16, 277.16],
+    ["M9", 337.16, 27.16], ["M9", 337.16, 77.16], ["M9", 337.16, 127.16], ["M9", 337.16, 177.16], ["M9", 337.16, 227.16], ["M9", 337.16, 277.16],
+    ["M9", 387.16, 27.16], ["M9", 387.16, 77.16], ["M9", 387.16, 127.16], ["M9", 387.16, 177.16], ["M9", 387.16, 227.16], ["M9", 387.16, 277.16],
+    ["M9", 437.16, 27.16], ["M9", 437.16, 77.16], ["M9", 437.16, 127.16], ["M9", 437.16, 177.16], ["M9", 437.16, 227.16], ["M9", 437.16, 277.16],
+]
+VSS = [
+    ["M9", 12.16, 27.16], ["M9", 12.16, 77.16], ["M9", 12.16, 127.16], ["M9", 12.16, 177.16], ["M9", 12.16, 227.16], ["M9", 12.16, 277.16],
+    ["M9", 62.16, 27.16], ["M9", 62.16, 77.16], ["M9", 62.16, 127.16], ["M9", 62.16, 177.16], ["M9", 62.16, 227.16], ["M9", 62.16, 277.16],
+    ["M9", 112.16, 27.16], ["M9", 112.16, 77.16], ["M9", 112.16, 127.16], ["M9", 112.16, 177.16], ["M9", 112.16, 227.16], ["M9", 112.16, 277.16],
+    ["M9", 162.16, 27.16], ["M9", 162.16, 77.16], ["M9", 162.16, 127.16], ["M9", 162.16, 177.16], ["M9", 162.16, 227.16], ["M9", 162.16, 277.16],
+    ["M9", 212.16, 27.16], ["M9", 212.16, 77.16], ["M9", 212.16, 127.16], ["M9", 212.16, 177.16], ["M9", 212.16, 227.16], ["M9", 212.16, 277.16],
+    ["M9", 262.16, 27.16], ["M9", 262.16, 77.16], ["M9", 262.16, 127.16], ["M9", 262.16, 177.16], ["M9", 262.16, 227.16], ["M9", 262.16, 277.16],
+    ["M9", 312.16, 27.16], ["M9", 312.16, 77.16], ["M9", 312.16, 127.16], ["M9", 312.16, 177.16], ["M9", 312.16, 227.16], ["M9", 312.16, 277.16],
+    ["M9", 362.16, 27.16], ["M9", 362.16, 77.16], ["M9", 362.16, 127.16], ["M9", 362.16, 177.16], ["M9", 362.16, 227.16], ["M9", 362.16, 277.16],
+    ["M9", 412.16, 27.16], ["M9", 412.16, 77.16], ["M9", 412.16, 127.16], ["M9", 412.16, 177.16], ["M9", 412.16, 227.16], ["M9", 412.16, 277.16],
+    ["M9", 462.16, 27.16], ["M9", 462.16, 77.16], ["M9", 462.16, 127.16], ["M9", 462.16, 177.16], ["M9", 462.16, 227.16], ["M9", 462.16, 277.16],
+]
