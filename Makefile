@@ -17,7 +17,9 @@ include model/model.mk
 include murphi/murphi.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/scripts.mk
+include scripts/own.mk
 
 # Test command of the README
 .PHONY: ci unit-tests
@@ -42,3 +44,19 @@ ci:
 	    signoff-function "signoff run signoff/faial_det.toml --only $(CI_SIGNOFF_GROUPS) -j $(THREADS) --out build/ci/signoff" \
 	    flow "make --no-print-directory ci-flow THREADS=$(THREADS)" \
 	    floorplan-check-fails "make --no-print-directory check-floorplan-case THREADS=$(THREADS)"
+
+# Full sign-off
+# Builds the block to its hand-off views, then runs the sign-off command on
+# every check and mode and the project's own checks on the routed database.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
+.PHONY: signoff
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+signoff:
+	$(MAKE) --no-print-directory views THREADS=$(THREADS)
+	tests/run_checks.sh \
+	    signoff "signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR)" \
+	    clock-report "$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef" \
+	    own-checks "$(MAKE) --no-print-directory own-checks SHIFT_DATABASE=$(FLOW_DIR)/final.odb RESET_NETLIST=$(FLOW_DIR)/final.v SLVT_DATABASE=$(FLOW_DIR)/final.odb POWER_DESIGN=$(FLOW_DIR)/final.v POWER_SPEF=$(FLOW_DIR)/final.spef" \
+	    floorplan "$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FLOW_DIR)/final.odb"

@@ -58,6 +58,14 @@ its tree. Detector flops arrive from 266 ps.
    timing: 6_cts clk_det hold wns -9.6 tns -9.6 failing 2
    timing: 6_cts scan_clk hold wns -9.6 tns -9.9 failing 3
 
+Four more trials on the same placement changed little: larger sink clusters
+(30 sinks, 80 um) gave 639.2 and 376.1 ps, ``-balance_levels`` 639.3 and
+373.4 ps, BUFx16f buffers with clusters of 40 sinks over 100 um 621.2 and
+359.0 ps, and moving every gate to the centroid of its registers before the
+build 633.3 and 387.6 ps. The latest sinks stay the bank port registers
+behind two gate levels at the channel mouths, so the cause is the structure
+of the bank branch, not the builder's settings.
+
 The stage kept setup (+3.1 ps) and inserted 4,383 hold buffers. The stock
 tree of the same placement ended at -1.0 ps setup with 3,929 hold endpoints
 still failing after repair, one at -352 ps in shift.

@@ -1,4 +1,4 @@
-// Function on scan_clk in test mode
+// Test mode between two stretches of function
 
     localparam int SCAN_CASE = 2;
 
@@ -25,7 +25,53 @@
         #(cycles * period_det_ns);
     endtask
 
+    // Change test_mode with every clock stopped low
+    // scan_en stays low, so that on a netlist with stitched chains no flop
+    // ever takes its scan input in this run.
+    task automatic switch_test_mode(input bit on);
+        functional_clocks_on = 0;
+        scan_clock_on = 0;
+        #20.0;
+        test_mode = on;
+        scan_en = 1'b0;
+        #20.0;
+        if (on)
+            scan_clock_on = 1;
+        else
+            functional_clocks_on = 1;
+    endtask
+
+    // Capture with scan_clk held low
+    // scan_en rises and falls while scan_clk is stopped, so that the shift
+    // selection passes no edge and each controller gives its own domain the
+    // two capture pulses alone. With hold_pair set, a loose sample pair waits
+    // at the input throughout, and the ingress input stage takes it at each
+    // pulse.
+    task automatic quiet_capture(input bit hold_pair);
+        scan_clock_on = 0;
+        #20.0;
+        if (hold_pair) begin
+            smp_data = 12'h2C5;
+            smp_start = 1'b0;
+            smp_valid = 1'b1;
+        end
+        scan_en = 1'b1;
+        functional_clocks_on = 1;
+        functional_cycles(20);
+        scan_en = 1'b0;
+        functional_cycles(40);
+        functional_clocks_on = 0;
+        #20.0;
+        if (hold_pair) begin
+            smp_valid = 1'b0;
+            repeat (2)
+                account_pair(1'b0, RANDOM_CASE);
+        end
+        scan_clock_on = 1;
+    endtask
+
     task automatic run_testmode();
+        int captures;
         watchdog_ns = 100000.0;
         load_cases();
         if (!case_ok[SCAN_CASE]) begin
@@ -33,52 +79,69 @@
             return;
         end
 
-        // Shift from power-up with the functional clocks stopped
-        test_mode = 1'b1;
-        scan_en = 1'b1;
-        functional_clocks_on = 0;
-        scan_clock_on = 1;
-        note("test_mode and scan_en high, scan_clk at 10 ns, clk_det, clk_smp and pclk stopped");
+        // Store samples and retire the sectors cut short in function
         power_on_reset();
         agents_default();
         agents_stalling(20);
-
-        // Read the identifier and a register, write one and read it back
-        apb_expect(REG_ID, ID_VALUE, "test mode");
-        apb_expect(REG_SECTOR_LEN, 1024, "test mode after reset");
         apb_write(REG_PASS_LIMIT, 7);
-        apb_expect(REG_PASS_LIMIT, 7, "test mode");
+        apb_expect(REG_PASS_LIMIT, 7, "before test mode");
         configure_case(SCAN_CASE);
-        expect_case_values(SCAN_CASE, "test mode");
+        expect_case_values(SCAN_CASE, "before test mode");
+        scan_traffic(40, "before test mode");
+        expect_counters(2, 2, 0, 0, 0, 2, expected_drop, 0, "before test mode");
 
-        // Store samples and retire the sectors cut short
-        scan_traffic(40, "test mode");
-        expect_counters(2, 2, 0, 0, 0, 2, expected_drop, 0, "test mode");
+        // Enter test mode: only the pclk domain runs, on scan_clk
+        switch_test_mode(1);
+        note("test_mode high, scan_en low, scan_clk at 10 ns, clk_det, clk_smp and pclk stopped");
+        apb_expect(REG_ID, ID_VALUE, "test mode");
+        apb_read_error(12'h07C, "unmapped, in test mode");
+        apb_write_error(REG_ID, 32'h0000_0001, "read-only, in test mode");
 
-        // Hold scan_clk low and start the functional clocks
-        scan_clock_on = 0;
-        #20.0;
-        functional_clocks_on = 1;
-        functional_cycles(20);
+        // Reset the pclk domain through the test-mode bypass
+        @(negedge apb_clock);
+        rst_apb_n = 1'b0;
+        note("rst_apb_n asserted in test mode");
+        apb_read_error(REG_ID, "during rst_apb_n in test mode");
+        @(negedge apb_clock);
+        rst_apb_n = 1'b1;
+        apb_expect(REG_ID, ID_VALUE, "after rst_apb_n in test mode");
 
-        // Capture: each controller pulses its own domain, the bench sees no edge
-        scan_en = 1'b0;
-        note("scan_en low for a capture");
-        functional_cycles(40);
-        scan_en = 1'b1;
-        functional_cycles(20);
+        // Read a clk_det register over capture pulses
+        // The register file runs only on the two clk_det pulses of each
+        // capture, so the read waits for its acknowledge across captures, and
+        // the next read starts before the handshake has closed.
+        fork
+            begin
+                apb_expect(REG_SECTOR_LEN, case_len[SCAN_CASE], "read over captures");
+                apb_expect(REG_PASS_LIMIT, case_passes[SCAN_CASE], "read over captures");
+            end
+        join_none
+        wait (apb_busy);
+        captures = 0;
+        while (apb_busy && captures < 16) begin
+            repeat (4)
+                @(posedge apb_clock);
+            quiet_capture(1'b0);
+            captures++;
+        end
+        repeat (4)
+            @(posedge apb_clock);
+        if (apb_busy)
+            fail($sformatf("register reads still waiting after %0d captures", captures));
+        note($sformatf("two register reads answered over %0d captures with scan_clk held low", captures));
+        apb_expect(REG_ID, ID_VALUE, "after the captures");
 
-        // Stop the functional clocks and shift again
-        functional_clocks_on = 0;
-        #20.0;
-        scan_clock_on = 1;
-        note("scan_en high, scan_clk running again");
+        // Count the clk_smp capture pulses by the pairs they take
+        quiet_capture(1'b1);
+        note("capture with a loose pair held at the sample input, two pairs to be dropped");
 
-        // The block keeps its registers and still answers
-        apb_expect(REG_ID, ID_VALUE, "after the capture");
-        apb_expect(REG_STATUS, 32'h0000_0001, "after the capture");
-        expect_case_values(SCAN_CASE, "after the capture");
-        expect_counters(2, 2, 0, 0, 0, 2, expected_drop, 0, "after the capture");
-        scan_traffic(25, "after the capture");
-        expect_counters(4, 4, 0, 0, 0, 4, expected_drop, 0, "after the capture");
+        // Return to function: the block keeps its registers and still answers
+        switch_test_mode(0);
+        note("test_mode low, functional clocks running");
+        apb_expect(REG_STATUS, 32'h0000_0001, "after test mode");
+        expect_case_values(SCAN_CASE, "after test mode");
+        // The two captured pairs wait in a partly filled word until the next pair arrives.
+        expect_counters(2, 2, 0, 0, 0, 2, expected_drop - 2, 0, "after test mode");
+        scan_traffic(25, "after test mode");
+        expect_counters(4, 4, 0, 0, 0, 4, expected_drop, 0, "after test mode");
     endtask
