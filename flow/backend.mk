@@ -1,0 +1,74 @@
+# Routing, finishing and hand-off views
+
+# Detailed route settings
+DETAILED_ROUTE_ITERATIONS := 40
+
+# Finishing settings
+# The filler placer fills each gap with cells of its neighbours' implant, so
+# every flavour in the netlist needs its own fill.
+fill_cells = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(1))
+FILL_CELLS := $(foreach vt,R L SL,$(call fill_cells,$(vt)))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS settings
+# The kit ships no layout for the SRAM, so its cell stays empty in the GDS.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram7_2048x39
+GDS_SCRIPTS := $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+
+# Fast-corner views
+# The SRAM has one typical Liberty, which serves both corners.
+fast_libs = $(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(1)_FF_nldm_2[12]*.lib*)
+FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/common.sdc sdc/interfaces.sdc
+
+.PHONY: global_route route finish gds views
+
+global_route: cts
+	@$(STAGE) global_route $(LOGS)/7_1_global_route.log \
+		"$(FLOW_DIR)/6_cts.odb flow/global_route.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/7_1_global_route.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) route $(LOGS)/7_route.log \
+		"$(FLOW_DIR)/7_1_global_route.odb flow/route.tcl flow/libraries.tcl" \
+		"$(FLOW_DIR)/7_route.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) \
+		$(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) finish $(LOGS)/8_finish.log \
+		"$(FLOW_DIR)/7_route.odb flow/finish.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef" \
+		$(BASE_ENV) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/finish.tcl
+
+gds: finish
+	@$(STAGE) gds $(LOGS)/9_gds.log \
+		"$(FLOW_DIR)/final.def flow/gds.py $(GDS_FILES) $(LEF_FILES) $(KLAYOUT_TECH) $(GDS_SCRIPTS)" \
+		"$(FLOW_DIR)/final.gds" \
+		env DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(FLOW_DIR)/final.def GDS_FILE=$(FLOW_DIR)/final.gds \
+		LEF_FILES="$(LEF_FILES)" GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+		KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/gds.py
+
+# Write one timing corner a session
+# With both corners loaded, the fast model takes the slow clock-to-output.
+views: gds
+	@$(STAGE) views_slow $(LOGS)/10_views_slow.log \
+		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/libraries.tcl $(VIEW_SDC)" \
+		"$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_pins.csv" \
+		$(BASE_ENV) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
+	@$(STAGE) views_fast $(LOGS)/10_views_fast.log \
+		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/libraries.tcl $(VIEW_SDC)" \
+		"$(VIEWS_DIR)/$(DESIGN)_fast.lib" \
+		$(BASE_ENV) LIB_FILES="$(FAST_LIBS) $(SRAM_LIB)" VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) \
+		$(OPENROAD) flow/views.tcl
+	@cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	@cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	@mkdir -p $(VIEWS_DIR)/sdc
+	@cp $(VIEW_SDC) $(VIEWS_DIR)/sdc/
+	@echo "views: written to $(VIEWS_DIR)"
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
