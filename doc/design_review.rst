@@ -262,16 +262,21 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        ``test=reset_apb``, with an access right after each reset
      - covered
    * - R7, R20
-     - trial tree of run r06: clk_det insertion 682.8 ps and skew 133.1 ps
+     - trees built below the root gates, run r10: clk_det insertion 659.0 ps
+       and skew 395.1 ps on placement estimates; the OCC and root gates sit
+       within 10 um of the clock pins (r07, r08)
      - open, listed in the pending items
    * - R8
-     - early estimate from run r05: 11.8% of flops clocked in idle
-     - open until the idle ratio is measured
+     - clock gates inferred by bit, run r07: 2.4% of flops clocked in idle;
+       ``make idle-ratio`` on the synthesized netlist gives 11.0% of full-load
+       power, an estimate without a clock tree
+     - open until the idle ratio is measured on the routed netlist
    * - R9
-     - run r05: 28,124 flops and 141,815 logic cells; 64 scan chains
+     - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
+       cells with clock gates inferred by bit; 64 scan chains
      - covered, the plan's counts corrected
    * - R10, R11
-     - placement timing of run r05 only; no routed sign-off timing yet
+     - global-route timing of run r10 only; no routed sign-off timing yet
      - open
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
@@ -281,8 +286,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - ``test=workload``: pool 1.692, completed 1.000
      - open, listed in the pending items
    * - R16
-     - every bench run from three random power-up states in Verilator; no
-       gate-level or four-state simulation yet
+     - every bench run from three random power-up states in Verilator;
+       ``make reset-x-sim`` keeps the ten control outputs known for 1,000
+       cycles after reset in four-state Icarus on the synthesized netlist of
+       run r10; gate-level bench runs from random starts not run yet
      - open
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up

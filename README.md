@@ -8,67 +8,79 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Placed block, run r05](runs/r05_placement.png)
+![Frozen RTL at global route, run r10 (routing congestion)](runs/r10_frozen_rtl_global_route.png)
 
-**The block is not signed off.** The full RTL passes its testbench, and the
-flow has taken it through placement at the full clock. The clock trees,
-routing, GDS, hand-off views and the full sign-off run are not done yet, and
-the trial clk_det tree misses its insertion-delay and skew limits.
+**The block is not signed off.** The full RTL passes its testbench, and the flow
+takes it through placement, the clock tree and global routing at the full
+clock with setup and hold within a few picoseconds. The clock trees miss their
+insertion-delay and skew limits (run r08). Detailed routing, GDS, the
+hand-off views and the first full sign-off run in func, shift and capture are
+scripted but have not completed yet.
+
+**RTL freeze.** The RTL is frozen, and with it the outline: a die of
+475.200 x 297.000 um (core 470.880 x 292.680 um), derived in the budgets from
+the cell area of run r07. An RTL change from now on needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` and `r06` are records in `runs/`,
-`bench` is `signoff run --only lock,design,bench,coverage,mutants,goals` on the
-commit that carries this README.
+Figures name the run that made them: `r05` to `r10` are records in
+`runs/`, `bench` is `signoff run --only lock,design,bench,coverage,mutants,goals`
+on the commit that carries this README, and `own` is `make own-checks`.
+Figures that involve the SRAM rest on its typical-only timing model and are
+estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.69 | 1.692 | bench, workload | met |
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
 | testbench runs on RTL | all pass | 11 of 11 | bench | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | bench | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 99.9%, 99.7% | bench | met |
-| planned size | 100,000 cells, synthesis at most 1.5 times | 141,815 logic cells (178,003 with ABC buffers) | r05 | within the bar |
-| flops | about 18,000 planned | 28,116 | r05 | plan corrected |
-| starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 483.8 x 300.8 um) | r05 | met |
-| clk_det setup at placement | no worse than -59 ps | +3.8 ps | r05 | met |
-| clk_smp setup at placement | no worse than -67 ps | +352.0 ps | r05 | met |
-| scan chains | at most 500 flops, one domain each | 64 chains, longest 449 | r05 | met |
-| clk_det insertion delay, trial tree | at most 350 ps | 682.8 ps | r06 | open |
-| clk_det skew, trial tree | at most 80 ps | 133.1 ps | r06 | open |
-| clk_smp insertion delay and skew, trial tree | 350 ps, 80 ps | 244.5 ps, 17.5 ps | r06 | met |
+| planned size | 100,000 cells, synthesis at most 1.5 times | 102,235 cells with ABC buffers | r07 | within the bar |
+| flops | about 18,000 planned | 28,115, 26,163 behind inferred clock gates | r07 | plan corrected |
+| starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 470.9 x 292.7 um) | r07 | met |
+| clk_det setup at placement | no worse than -59 ps | +4.3 ps | r10 | met |
+| scan chains | at most 500 flops, one domain each | 64 chains, longest 449 | r07 | met |
+| scan shift through every chain | every chain flushes | 64 of 64, longest 449 flops | own, stitched database of r10 | met |
+| no unknown control output after reset, four-state | none | 10 of 10 outputs known for 1,000 cycles | own, synthesized netlist of r10 | met |
+| clk_det insertion delay | at most 350 ps | 659.0 ps (placement estimate) | r10 | open |
+| clk_det skew | at most 80 ps | 395.1 ps (placement estimate) | r10 | open |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.2 ps, 99.9 ps (placement estimate) | r10 | skew open |
+| clk_det setup and hold at global route, no overflow | no negative slack | -0.7 ps (5 endpoints), 0.0 ps | r10 | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | | open |
-| SLVT share | at most 25% of instances | not measured | | open |
-| idle standard-cell power | at most 15% of full load | not measured | | open |
+| SLVT share | at most 25% of instances | 4.6% of 109,136 instances | own, global-route database of r10 | met before detailed routing |
+| idle standard-cell power | at most 15% of full load | 11.0% (3.290 of 29.961 mW at SS, estimate without a clock tree) | own, synthesized netlist of r10 | met before routing |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
-Open items with their figures are listed in `signoff/pending`. The SRAM has a
-typical-only timing model, so every SRAM path figure is an estimate.
+Open items with their figures are listed in `signoff/pending`.
 
 ## Using the repository
 
 The project needs these tools on the machine, where the CI image provides
 them: the `signoff` command (the project's sign-off, configured in
 `signoff/faial_det.toml`), Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. The Murphi models also need the
-Debian package `rumur`.
+KLayout with its Python module, Verilator, Icarus Verilog, Python 3, and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The Murphi models
+also need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model and unit tests, the OCC pulse simulation, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
+| `make signoff` | builds the block to its hand-off views, then runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report on the routed and extracted database, the own checks and the floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
-| `make synth floorplan pdn scan global_place stitch place cts` | flow stages, each saving a database under `build/faial_det/` |
-| `make clock-report` | insertion delay and skew of each fast domain on the clock-tree database |
+| `make synth floorplan pdn scan global_place stitch place cts global_route route finish gds views` | flow stages, each saving its database or files under `build/faial_det/` |
+| `make clock-report` | insertion delay and skew of each fast domain (`CLOCK_DATABASE`, and `CLOCK_SPEF` for a routed one) |
+| `make own-checks` | scan shift simulation, four-state reset simulation, SLVT share and idle ratio |
+| `make own-checks-cases` | shows each own check failing on its bad input (about 11 minutes) |
 
-`make ci` took about 37 minutes on 8 threads from a clean checkout, most of
-it in global placement (11 minutes), the constraint checks with `signoff run
---early` (10 minutes together)
-and mutants (9 minutes). Make `build/` a link to a cache folder if you want
+`make ci` took about 52 minutes from a clean checkout on 4 threads beside other runs,
+most of it in global placement (15 minutes), the constraint checks with
+`signoff run --early` and mutants (17 minutes). Make `build/` a link to a cache folder if you want
 builds to survive a fresh checkout; a stage is redone only when the content
 of its inputs changes.
 
@@ -81,8 +93,8 @@ of its inputs changes.
 | `model/` | the bit-exact reference model of the detector and a model of the sector manager's decisions |
 | `murphi/` | the protocol models of the sector manager |
 | `sdc/` | constraints of the modes func, shift and capture |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan, clock tree, constraints) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the GDS merge |
+| `scripts/` | the project's own checks (floorplan, clock tree, constraints, scan shift, reset, SLVT, idle power) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, budgets, protocol, integration notes, design review |
 | `runs/` | the runs table, run records and layout pictures |
