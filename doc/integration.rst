@@ -21,8 +21,11 @@ Hand-off views
 
 ``make views`` writes the views from the routed database, and ``make
 signoff`` rebuilds the block from a clean checkout to GDS and runs sign-off.
-The views are written under ``build/faial_det/``, and the README lists each
-file.
+The views are written under ``build/faial_det/views/``: the LEF, a Liberty
+file for each corner, the netlist, the SPEF, the three SDCs with the files
+they source, and the pin order as a CSV file. The routed database and the GDS
+stay in ``build/faial_det/`` as ``final.odb`` and ``final.gds``. No view has
+been built from a routed block yet.
 
 .. list-table::
    :header-rows: 1

@@ -18,11 +18,15 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Write the database, DEF and netlists
+# Write the database and DEF
 # Extraction drops the router's patches from the block, so everything that
 # carries the layout is written before it.
 write_db $results/final.odb
 write_def $results/final.def
+
+# Write the netlists
+# The plain netlist leaves out the cells without signal pins (fill, decap and
+# taps). The second keeps them, with every supply pin, for LVS.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

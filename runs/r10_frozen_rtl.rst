@@ -60,7 +60,27 @@ the same size:
 
 The stages took 35 minutes for the clock tree and global route together.
 Detailed routing of this database was not started, because the detailed
-route of r09 held 26 GB and two would not fit the machine's 48 GB. Both
+route of r09 held up to 31 GB and two would not fit the machine's 48 GB, and
+r09 then showed that this placement does not route in the time available.
+
+Sign-off groups that need no routed layout were run on this database, with
+its global-route database standing in for ``files.odb`` (a scratch folder
+given by ``-D flow_dir``). They confirm both fixes of the day, the registered
+ingress reset and the scan_out tie rename:
+
+::
+
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    6 of 6 items passed, 93 s
+   PASS  crossings    19 of 19 items passed, 486 s
+   PASS  sdc          32 of 32 items passed, 1148 s   (--early)
+   PASS  constrained  26 of 26 items passed, 1147 s   (--early)
+   PASS  exceptions   3 of 3 items passed, 1143 s     (--early)
+   PASS  placement    2 of 2 items passed, 51 s       (--early, taps only)
+
+The crossings check lists as not verified the entries it takes on their
+reason alone: the reset bypass in the test modes, the scan outputs and the
+OCC capture counters in shift. Both
 clock limits of clk_det and the clk_smp skew limit are still missed, for the
 reasons in r08.
 

@@ -7,4 +7,5 @@ r05_placement,complete,placement,3.8,0.0,352.0,0.0,17.2,not routed,not run,22827
 r06_trial_clock_tree,complete,clock tree,0.2,0.0,265.2,0.0,-0.8,not routed,not run,23985,r06_trial_clock_tree.rst
 r07_clock_gating,complete,placement,14.9,0.0,194.7,0.0,23.4,not routed,not run,18369,r07_clock_gating.rst
 r08_designed_clock_tree,complete,clock tree,3.1,0.0,189.6,0.0,-9.6,not routed,not run,19834,r08_designed_clock_tree.rst
+r09_route,before freeze,detailed route stopped,-0.9,-0.9,170.1,0.0,-1.1,0,38300 after the first pass,19867,r09_route.rst
 r10_frozen_rtl,frozen,global route,-0.7,-2.7,238.1,0.0,0.0,0,not run,20137,r10_frozen_rtl.rst

@@ -10,12 +10,14 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 
 ![Frozen RTL at global route, run r10 (routing congestion)](runs/r10_frozen_rtl_global_route.png)
 
-**The block is not signed off.** The full RTL passes its testbench, and the flow
-takes it through placement, the clock tree and global routing at the full
-clock with setup and hold within a few picoseconds. The clock trees miss their
-insertion-delay and skew limits (run r08). Detailed routing, GDS, the
-hand-off views and the first full sign-off run in func, shift and capture are
-scripted but have not completed yet.
+**The block is not signed off.** The frozen RTL passes its testbench, and
+the flow takes it through placement, the clock trees and global routing at
+the full clock, with no overflow and setup within 0.7 ps (run r10). The clock
+trees miss their insertion-delay and skew limits. Detailed routing of a
+trial database did not converge (run r09, 38,300 violations after the first
+pass, mostly on M2 and M3 inside the dense detector islands), so no GDS,
+hand-off view or full sign-off run in func, shift and capture exists yet.
+The back-end stages and `make signoff` are scripted.
 
 **RTL freeze.** The RTL is frozen, and with it the outline: a die of
 475.200 x 297.000 um (core 470.880 x 292.680 um), derived in the budgets from
@@ -48,7 +50,9 @@ estimates.
 | clk_det skew | at most 80 ps | 395.1 ps (placement estimate) | r10 | open |
 | clk_smp insertion delay, skew | 350 ps, 80 ps | 240.2 ps, 99.9 ps (placement estimate) | r10 | skew open |
 | clk_det setup and hold at global route, no overflow | no negative slack | -0.7 ps (5 endpoints), 0.0 ps | r10 | open |
+| detailed routing | no violation | 38,300 after the first pass, stopped | r09 | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | | open |
+| size, structure, crossings | signoff groups | pass, 19 of 19 crossings | r10 | met before routing |
 | SLVT share | at most 25% of instances | 4.6% of 109,136 instances | own, global-route database of r10 | met before detailed routing |
 | idle standard-cell power | at most 15% of full load | 11.0% (3.290 of 29.961 mW at SS, estimate without a clock tree) | own, synthesized netlist of r10 | met before routing |
 | static IR drop | 3% per rail | not run | | open |
