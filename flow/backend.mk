@@ -31,7 +31,7 @@ global_route: cts
 	@$(STAGE) global_route $(LOGS)/7_1_global_route.log \
 		"$(FLOW_DIR)/6_cts.odb flow/global_route.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
 		"$(FLOW_DIR)/7_1_global_route.odb" \
-		$(BASE_ENV) $(ROUTING_ENV) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/global_route.tcl
+		$(BASE_ENV) $(ROUTING_ENV) HOLD_MARGIN=$(HOLD_MARGIN) $(PAD_ENV) $(CORNER_ENV) $(OPENROAD) flow/global_route.tcl
 
 route: global_route
 	@$(STAGE) route $(LOGS)/7_route.log \

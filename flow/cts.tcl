@@ -36,14 +36,16 @@ foreach inst [$block getInsts] {
     }
 
     # Choose the nets that get a tree
-    # A bank gate and a gate with few registers drive them directly, since a
-    # tree below them adds two or three buffer levels to the latest sinks.
+    # Every gate with more sinks than CLOCK_DIRECT_MAX gets a tree. Gates
+    # that drove up to 32 registers or a bank's gates directly left clock
+    # pins at up to 393 ps of slew at the typical corner (run r10), because
+    # the registers of one gate lie up to 140 um from it in the channels.
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} {
         continue
     }
     set sinks [expr {[llength [$net getITerms]] - 1}]
-    if {!$bank && $sinks > $::env(CLOCK_DIRECT_MAX)} {
+    if {$sinks > $::env(CLOCK_DIRECT_MAX)} {
         lappend gate_nets [$net getName]
     } else {
         incr direct
@@ -56,9 +58,11 @@ puts "cts: [llength $gate_nets] nets get a tree, $direct gates drive their regis
 # The clock ports and the OCC multiplexer outputs are left out, because the
 # OCCs and their root gates sit beside the clock pins and need no buffer.
 # Each SRAM hangs on its own clock gate, a sink of the register tree, so it
-# gets no macro tree of its own.
+# gets no macro tree of its own. The builder places no dummy loads: with the
+# fast corner loaded it takes their cell from the fast Liberty, finds no
+# layout master for it and stops (CTS-0118).
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-    -sink_clustering_enable -obstruction_aware -clk_nets [join $gate_nets " "]
+    -sink_clustering_enable -dont_use_dummy_load -clk_nets [join $gate_nets " "]
 
 # Legalize the tree
 # The builder can drop buffers over an SRAM or a blocked channel, which lies
@@ -81,6 +85,7 @@ check_placement
 
 # Report
 estimate_parasitics -placement
+source $::env(PROJECT_SCRIPTS)/clock_slew_report.tcl
 set report_stage 6_cts
 source $::env(PROJECT_SCRIPTS)/timing_report.tcl
 report_design_area

@@ -51,15 +51,22 @@ SCAN_CHAINS := 64
 SCAN_CHAIN_MAX := 500
 
 # Placement settings
-PLACE_DENSITY := 0.60
+# The cells take a quarter of the free core, so the target density only sets
+# how tightly the detectors cluster. At 0.60 the detectors packed into islands
+# whose pin access the detailed router could not clear (run r09); 0.50 with a
+# site of padding each side in global placement spreads them over the band.
+# Detailed placement takes no padding (see flow/libraries.tcl).
+PLACE_DENSITY := 0.50
+PLACE_PAD_GLOBAL := 1
+PLACE_PAD_DETAIL := 0
 
 # Clock tree settings
 CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_ROOT_GATE := ICGx5_ASAP7_75t_SL
 CLOCK_LEAF_GATE := ICGx4_ASAP7_75t_SL
-CLOCK_DIRECT_MAX := 32
-HOLD_MARGIN := 0
+CLOCK_DIRECT_MAX := 1
+HOLD_MARGIN := 5
 
 BASE_ENV := env DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports FLOW_SCRIPTS=flow SDC_DIR=sdc \
@@ -74,7 +81,10 @@ ROUTING_ENV := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLOCK_ROUTING_LAYER=$(
 SCAN_ENV := SCAN_CHAINS=$(SCAN_CHAINS) SCAN_CHAIN_MAX=$(SCAN_CHAIN_MAX)
 CLOCK_ENV := CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) \
 	CLOCK_ROOT_GATE=$(CLOCK_ROOT_GATE) CLOCK_LEAF_GATE=$(CLOCK_LEAF_GATE) CLOCK_DIRECT_MAX=$(CLOCK_DIRECT_MAX)
-FLOW_ENV := $(BASE_ENV) $(FLOORPLAN_ENV) $(ROUTING_ENV) $(SCAN_ENV) $(CLOCK_ENV) PLACE_DENSITY=$(PLACE_DENSITY)
+PAD_ENV := PLACE_PAD_GLOBAL=$(PLACE_PAD_GLOBAL) PLACE_PAD_DETAIL=$(PLACE_PAD_DETAIL)
+# Stages that repair hold load the fast views too (FAST_LIBS, in backend.mk)
+CORNER_ENV = FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB)"
+FLOW_ENV := $(BASE_ENV) $(FLOORPLAN_ENV) $(ROUTING_ENV) $(SCAN_ENV) $(CLOCK_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(PAD_ENV)
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := sdc/flow.sdc sdc/common.sdc sdc/interfaces.sdc
 
@@ -109,7 +119,7 @@ global_place: scan
 	@$(STAGE) global_place $(LOGS)/5_1_global_place.log \
 		"$(FLOW_DIR)/4_scan.odb flow/global_place.tcl flow/pins.tcl flow/libraries.tcl $(FLOW_SDC)" \
 		"$(FLOW_DIR)/5_1_global_place.odb" \
-		$(BASE_ENV) $(ROUTING_ENV) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) \
+		$(BASE_ENV) $(ROUTING_ENV) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) $(PAD_ENV) \
 		$(OPENROAD) flow/global_place.tcl
 
 stitch: global_place
@@ -122,10 +132,10 @@ place: stitch
 	@$(STAGE) place $(LOGS)/5_place.log \
 		"$(FLOW_DIR)/5_2_stitch.odb flow/place.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
 		"$(FLOW_DIR)/5_place.odb" \
-		$(BASE_ENV) $(ROUTING_ENV) $(OPENROAD) flow/place.tcl
+		$(BASE_ENV) $(ROUTING_ENV) $(PAD_ENV) $(OPENROAD) flow/place.tcl
 
 cts: place
 	@$(STAGE) cts $(LOGS)/6_cts.log \
-		"$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/libraries.tcl scripts/timing_report.tcl scripts/clock_slew_report.tcl $(FLOW_SDC)" \
 		"$(FLOW_DIR)/6_cts.odb" \
-		$(BASE_ENV) $(ROUTING_ENV) $(CLOCK_ENV) $(OPENROAD) flow/cts.tcl
+		$(BASE_ENV) $(ROUTING_ENV) $(CLOCK_ENV) $(PAD_ENV) $(CORNER_ENV) $(OPENROAD) flow/cts.tcl

@@ -11,13 +11,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 buffer_ports
 
 # Spread cells without the pins
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD_GLOBAL) -pad_right $::env(PLACE_PAD_GLOBAL)
 
 # Place pins against the spread cells
 source $::env(FLOW_SCRIPTS)/pins.tcl
 
 # Place for timing and routing
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD_GLOBAL) -pad_right $::env(PLACE_PAD_GLOBAL)
 
 # Fence the clock controllers and the retire outputs
 # occ_det and its root gates sit within 20 um of the clk_det pin and occ_smp

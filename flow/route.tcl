@@ -55,8 +55,13 @@ write_db $results/7_route.odb
 save_image -width 800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     [file normalize $reports/7_route.png]
 
-# Fail on what the router left
-# The database stays written so that the markers can be read against it.
-if {$violations > 0 || $unrouted > 0 || $antenna_nets > 0} {
-    error "route: the routed database is not clean, see $drc_report"
+# Fail on open nets
+# Markers and antenna nets left by the router do not stop the flow, so that
+# the GDS and the sign-off run show them; sign-off's routing, antenna and drc
+# checks fail on them.
+if {$unrouted > 0} {
+    error "route: $unrouted nets have no wires"
+}
+if {$violations > 0 || $antenna_nets > 0} {
+    puts "route: WARNING the routed database is not clean, see $drc_report"
 }
