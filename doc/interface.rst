@@ -158,7 +158,8 @@ In function ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` may be
 static. In test mode ``scan_en`` may change only while ``scan_clk`` is low,
 and after it falls it must stay low for at least ten cycles of the slower
 functional clock, so that each on-chip clock controller can give its two
-capture pulses. The block starts its functional clocks whatever state its flip-flops
+capture pulses. The functional clocks may be stopped or running while
+``test_mode`` and ``scan_en`` change. The block starts its functional clocks whatever state its flip-flops
 power up in, without any edge on ``scan_clk``.
 
 Samples

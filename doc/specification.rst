@@ -309,7 +309,10 @@ logic lets ``test_mode = 0`` choose the functional clock without any edge on
 ``scan_clk`` and whatever the power-up state. When ``scan_en`` falls in test
 mode, a synchronizer and a small counter on the functional clock open the
 capture window for exactly two functional cycles, and the gates stay closed
-until ``scan_en`` rises again. The pclk domain runs on ``scan_clk`` whenever
+until ``scan_en`` rises again. While ``test_mode`` and ``scan_en`` are both
+1, the controller clears its functional select and its gate enables at
+once, so test mode may be entered with the functional clocks stopped, and no
+functional edge reaches the registers while they shift. The pclk domain runs on ``scan_clk`` whenever
 ``test_mode`` is 1, through a plain multiplexer.
 
 .. list-table::

@@ -59,8 +59,16 @@ module occ #(
     assign capture_window = (capture_count == 3'd2) | (capture_count == 3'd3);
 
     // Switch the functional side while clk_func is low
-    always @(negedge clk_func) begin
-        func_select <= ~test_mode | capture_run;
+    // Shift clears the select at once. Test mode can be entered with every
+    // clock stopped, which leaves the select set from function, and the first
+    // clk_func edge would then reach the root while scan_en is high and shift
+    // every chain by one bit.
+    always @(negedge clk_func or posedge scan_select) begin
+        if (scan_select) begin
+            func_select <= 1'b0;
+        end else begin
+            func_select <= ~test_mode | capture_run;
+        end
     end
 
     // Select the root clock
@@ -73,8 +81,12 @@ module occ #(
     );
 
     // Load the gate enables on the root clock
-    always @(posedge clk_root) begin
-        if (test_mode) begin
+    // Shift clears them too, so that the first capture after entering test
+    // mode passes two pulses and not three.
+    always @(posedge clk_root or posedge scan_select) begin
+        if (scan_select) begin
+            gate_enable <= {NUM_GATES{1'b0}};
+        end else if (test_mode) begin
             gate_enable <= {NUM_GATES{capture_window}};
         end else if (rst) begin
             gate_enable <= {NUM_GATES{1'b1}};

@@ -64,6 +64,7 @@ module occ_tb;
     reg  [3:0] det_enable;
     reg  [1:0] smp_enable;
     reg        armed;
+    reg        clocks_on = 1'b1;
 
     wire       det_root;
     wire [3:0] det_open;
@@ -79,6 +80,7 @@ module occ_tb;
     integer    det_before [0:3];
     integer    smp_before [0:1];
     integer    seed;
+    integer    root_before;
     reg [8*8-1:0] start;
 
     occ #(
@@ -119,15 +121,16 @@ module occ_tb;
     clock_monitor #(.MIN_PHASE(SMP_HALF)) u_mon_smp1     (.clk(smp_gclk[1]), .armed(armed));
 
     // Run the functional clocks, clk_smp at an unrelated phase
+    // clocks_on low stops both low at their next edge
     initial begin
         clk_det = 1'b0;
-        forever #(DET_HALF) clk_det = ~clk_det;
+        forever #(DET_HALF) clk_det = clocks_on & ~clk_det;
     end
 
     initial begin
         clk_smp = 1'b0;
         #0.311;
-        forever #(SMP_HALF) clk_smp = ~clk_smp;
+        forever #(SMP_HALF) clk_smp = clocks_on & ~clk_smp;
     end
 
     function integer det_rises;
@@ -372,6 +375,34 @@ module occ_tb;
         $display("occ: back to function");
         #(6.0 * DET_HALF);
         expect_function("return");
+
+        // Enter test mode with every clock stopped
+        // The tester may stop the functional clocks while it moves test_mode
+        // and scan_en. No edge may reach a gate while scan_en is high, and
+        // the first capture still gives two pulses.
+        $display("occ: test mode entered with the clocks stopped");
+        clocks_on = 1'b0;
+        #(4.0 * SMP_HALF);
+        test_mode = 1'b1;
+        #2.0;
+        scan_en = 1'b1;
+        #2.0;
+        take_counts;
+        root_before = u_mon_det_root.rises + u_mon_smp_root.rises;
+        clocks_on = 1'b1;
+        #(20.0 * DET_HALF);
+        expect_pulses(0, 0, "stopped entry");
+        if (u_mon_det_root.rises + u_mon_smp_root.rises != root_before) begin
+            $display("FAIL stopped entry: a root clock pulsed while scan_en was high");
+            errors = errors + 1;
+        end
+        take_counts;
+        scan_en = 1'b0;
+        #30.0;
+        expect_pulses(2, 1, "stopped entry capture");
+        test_mode = 1'b0;
+        #(6.0 * DET_HALF);
+        expect_function("second return");
 
         if (u_mon_det_root.runts + u_mon_det0.runts + u_mon_det1.runts + u_mon_det2.runts + u_mon_det3.runts
             + u_mon_smp_root.runts + u_mon_smp0.runts + u_mon_smp1.runts
