@@ -8,25 +8,30 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Frozen RTL at global route, run r10 (routing congestion)](runs/r10_frozen_rtl_global_route.png)
+![Placement density of run r11: the detectors spread over the band](runs/r11_spread_placement.png)
 
 **The block is not signed off.** The frozen RTL passes its testbench, and
 the flow takes it through placement, the clock trees and global routing at
-the full clock, with no overflow and setup within 0.7 ps (run r10). The clock
-trees miss their insertion-delay and skew limits. Detailed routing of a
-trial database did not converge (run r09, 38,300 violations after the first
-pass, mostly on M2 and M3 inside the dense detector islands), so no GDS,
-hand-off view or full sign-off run in func, shift and capture exists yet.
-The back-end stages and `make signoff` are scripted.
+the full clock without overflow (runs r10 and r11). Placement now spreads the
+detectors over the band instead of packing them into the islands on which
+detailed routing of run r09 did not converge. The clk_det tree misses its
+insertion-delay and skew limits by far (684.5 ps and 439.6 ps in r11), and
+that skew leaves hold misses of 229 to 441 ps that hold repair can't close.
+Detailed routing was therefore not started, so no GDS, hand-off view or full
+sign-off run in func, shift and capture exists yet. The back-end stages and
+`make signoff` are scripted.
 
 **RTL freeze.** The RTL is frozen, and with it the outline: a die of
 475.200 x 297.000 um (core 470.880 x 292.680 um), derived in the budgets from
 the cell area of run r07. An RTL change from now on needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change was made since: the on-chip
+clock controllers clear their functional select and gate enables while
+shifting, because gate-level simulation of the stitched netlist failed the
+test-mode run (see run r11). The physical runs r10 and r11 predate it.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r10` are records in
+Figures name the run that made them: `r05` to `r11` are records in
 `runs/`, `bench` is `signoff run --only lock,design,bench,coverage,mutants,goals`
 on the commit that carries this README, and `own` is `make own-checks`.
 Figures that involve the SRAM rest on its typical-only timing model and are
@@ -37,20 +42,23 @@ estimates.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.69 | 1.692 | bench, workload | met |
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
 | testbench runs on RTL | all pass | 11 of 11 | bench | met |
+| testbench runs at gate level | all pass | 21 of 22 on the synthesized and the r10 global-route netlists; test=testmode failed, RTL fixed, not rerun | r11 | open |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 99.9%, 99.7% | bench | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 102,235 cells with ABC buffers | r07 | within the bar |
 | flops | about 18,000 planned | 28,115, 26,163 behind inferred clock gates | r07 | plan corrected |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 470.9 x 292.7 um) | r07 | met |
-| clk_det setup at placement | no worse than -59 ps | +4.3 ps | r10 | met |
+| clk_det setup at placement | no worse than -59 ps | +8.4 ps | r11 | met |
 | scan chains | at most 500 flops, one domain each | 64 chains, longest 449 | r07 | met |
 | scan shift through every chain | every chain flushes | 64 of 64, longest 449 flops | own, stitched database of r10 | met |
 | no unknown control output after reset, four-state | none | 10 of 10 outputs known for 1,000 cycles | own, synthesized netlist of r10 | met |
-| clk_det insertion delay | at most 350 ps | 659.0 ps (placement estimate) | r10 | open |
-| clk_det skew | at most 80 ps | 395.1 ps (placement estimate) | r10 | open |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.2 ps, 99.9 ps (placement estimate) | r10 | skew open |
-| clk_det setup and hold at global route, no overflow | no negative slack | -0.7 ps (5 endpoints), 0.0 ps | r10 | open |
-| detailed routing | no violation | 38,300 after the first pass, stopped | r09 | open |
+| clk_det insertion delay | at most 350 ps | 684.5 ps (placement estimate) | r11 | open |
+| clk_det skew | at most 80 ps | 439.6 ps (placement estimate) | r11 | open |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 252.5 ps, 103.2 ps (placement estimate) | r11 | skew open |
+| clock-pin slew | at most 60 ps at the typical corner | 1,157 of 28,825 pins over 60 ps at the slow corner, worst 319.1 ps (placement estimate) | r11 | open |
+| hold after clock-tree repair, both corners | no negative slack | -229.1 ps, repair stopped (RSZ-0064) | r11 | open |
+| clk_det setup and hold at global route, no overflow | no negative slack | +0.2 ps setup, no overflow; hold -440.8 ps before repair, repair unfinished | r11 | open |
+| detailed routing | no violation | 38,300 after the first pass at density 0.60, stopped; not started on r11 | r09 | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | | open |
 | size, structure, crossings | signoff groups | pass, 19 of 19 crossings | r10 | met before routing |
 | SLVT share | at most 25% of instances | 4.6% of 109,136 instances | own, global-route database of r10 | met before detailed routing |
