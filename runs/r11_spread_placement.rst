@@ -89,10 +89,23 @@ every gate made the spread wider.
 Global route had no overflow, and setup repair reached +0.2 ps. Hold before
 repair was -440.8 ps on 3,956 endpoints (scan input of
 ``gen_det[0].u_det.collect[14]``). The two-corner hold repair had not
-finished after more than two hours. A copy that repairs hold at the slow
-corner alone (``build/faial_det_r11s``) found 1,347 endpoints at the same
--440.8 ps and had not finished either when the session ended. Detailed routing
-was not started.
+finished after two and a half hours and was stopped with the session. A copy
+of the stage with hold repair at the slow corner alone (the stage's command
+with ``CORNER_ENV=`` in ``build/faial_det_r11s``) took 92 minutes and also
+stopped short:
+
+::
+
+   [INFO RSZ-0046] Found 1347 endpoints with hold violations.
+       final |       0 |     812 |            0 |    +0.3% | -193.060 | -4748.665 | gen_det[0].u_det.collect[14]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   timing: 7_1_global_route clk_det setup wns -2.5 tns -9.9 failing 9
+   timing: 7_1_global_route clk_det hold wns -187.3 tns -4901.5 failing 85
+
+The congestion map (second picture) shows no island like those of r10. The
+hot spots left are the mouths of channels 3 and 5 and a few places in the
+band. Detailed routing of that copy was started for a look at its speed and
+stopped with the session, so it gives no result.
 
 Gate-level simulation
 ---------------------
@@ -112,8 +125,18 @@ their first edge passed the root gates, whose test enable was open, and every
 scan flop shifted by one bit. The OCC now clears its select and gate enables
 while ``test_mode`` and ``scan_en`` are both 1 (commit 887a873), and its unit
 test enters test mode with the clocks stopped. On the previous RTL that test
-fails with a pulse at every gate while ``scan_en`` is high. The fixed RTL has
-not been through the flow or gate-level simulation yet.
+fails with a pulse at every gate while ``scan_en`` is high.
+
+The fixed RTL was taken through synthesis, scan insertion, global placement
+and stitching on a clean checkout (``make ci``), and ``signoff run --only
+gatesim`` on that synthesized netlist and on the stitched database standing
+in for the final one passed every run from every start:
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 1075 s
+
+The fixed RTL has not been through the clock tree or routing.
 
 Next
 ----
@@ -122,3 +145,5 @@ The clk_det tree has to be balanced across gate depths before hold can close,
 so the next run rebuilds it, with the fixed OCC, before detailed routing.
 
 .. image:: r11_spread_placement.png
+
+.. image:: r11_global_route.png

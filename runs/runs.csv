@@ -10,3 +10,4 @@ r08_designed_clock_tree,complete,clock tree,3.1,0.0,189.6,0.0,-9.6,not routed,no
 r09_route,before freeze,detailed route stopped,-0.9,-0.9,170.1,0.0,-1.1,0,38300 after the first pass,19867,r09_route.rst
 r10_frozen_rtl,frozen,global route,-0.7,-2.7,238.1,0.0,0.0,0,not run,20137,r10_frozen_rtl.rst
 r11_spread_placement,frozen,clock tree (global route routed without overflow; hold repair unfinished),1.1,0.0,192.7,0.0,-229.1,0,not run,21028,r11_spread_placement.rst
+r11_spread_placement (slow-corner hold copy),frozen,global route,-2.5,-9.9,181.8,0.0,-187.3,0,not run,21286,r11_spread_placement.rst

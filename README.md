@@ -16,8 +16,9 @@ the full clock without overflow (runs r10 and r11). Placement now spreads the
 detectors over the band instead of packing them into the islands on which
 detailed routing of run r09 did not converge. The clk_det tree misses its
 insertion-delay and skew limits by far (684.5 ps and 439.6 ps in r11), and
-that skew leaves hold misses of 229 to 441 ps that hold repair can't close.
-Detailed routing was therefore not started, so no GDS, hand-off view or full
+that skew leaves hold misses that repair can't close (-229.1 ps after the
+tree, -187.3 ps after global route).
+Detailed routing was therefore not run to the end, so no GDS, hand-off view or full
 sign-off run in func, shift and capture exists yet. The back-end stages and
 `make signoff` are scripted.
 
@@ -42,7 +43,7 @@ estimates.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.69 | 1.692 | bench, workload | met |
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
 | testbench runs on RTL | all pass | 11 of 11 | bench | met |
-| testbench runs at gate level | all pass | 21 of 22 on the synthesized and the r10 global-route netlists; test=testmode failed, RTL fixed, not rerun | r11 | open |
+| testbench runs at gate level | all pass | 22 of 22 on the synthesized and the stitched, placed netlists of the fixed RTL (before it, test=testmode failed on the r10 netlist) | r11 | met before the clock tree |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 99.9%, 99.7% | bench | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 102,235 cells with ABC buffers | r07 | within the bar |
@@ -57,7 +58,7 @@ estimates.
 | clk_smp insertion delay, skew | 350 ps, 80 ps | 252.5 ps, 103.2 ps (placement estimate) | r11 | skew open |
 | clock-pin slew | at most 60 ps at the typical corner | 1,157 of 28,825 pins over 60 ps at the slow corner, worst 319.1 ps (placement estimate) | r11 | open |
 | hold after clock-tree repair, both corners | no negative slack | -229.1 ps, repair stopped (RSZ-0064) | r11 | open |
-| clk_det setup and hold at global route, no overflow | no negative slack | +0.2 ps setup, no overflow; hold -440.8 ps before repair, repair unfinished | r11 | open |
+| clk_det setup and hold at global route, no overflow | no negative slack | no overflow; -2.5 ps setup and -187.3 ps hold after repair at the slow corner (two-corner repair unfinished) | r11 | open |
 | detailed routing | no violation | 38,300 after the first pass at density 0.60, stopped; not started on r11 | r09 | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | | open |
 | size, structure, crossings | signoff groups | pass, 19 of 19 crossings | r10 | met before routing |
@@ -90,9 +91,9 @@ also need the Debian package `rumur`.
 | `make own-checks` | scan shift simulation, four-state reset simulation, SLVT share and idle ratio |
 | `make own-checks-cases` | shows each own check failing on its bad input (about 11 minutes) |
 
-`make ci` took about 52 minutes from a clean checkout on 4 threads beside other runs,
-most of it in global placement (15 minutes), the constraint checks with
-`signoff run --early` and mutants (17 minutes). Make `build/` a link to a cache folder if you want
+`make ci` took about 50 minutes from a clean checkout on 4 threads beside other runs,
+most of it in the flow with its constraint checks (32 minutes) and the
+sign-off function groups with mutants (16 minutes). Make `build/` a link to a cache folder if you want
 builds to survive a fresh checkout; a stage is redone only when the content
 of its inputs changes.
 
