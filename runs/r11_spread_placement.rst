@@ -104,8 +104,20 @@ stopped short:
 
 The congestion map (second picture) shows no island like those of r10. The
 hot spots left are the mouths of channels 3 and 5 and a few places in the
-band. Detailed routing of that copy was started for a look at its speed and
-stopped with the session, so it gives no result.
+band. Detailed routing of that copy was started on 10 threads for a look at
+its first pass and stopped with the session at 40%:
+
+::
+
+   Completing 30% with 9737 violations.
+   elapsed time = 00:15:46, memory = 24587.96 (MB).
+   Completing 40% with 13396 violations.
+   elapsed time = 00:25:40, memory = 25326.63 (MB).
+
+The first pass runs about twice as fast as r09's (2 h 23 min on 8 threads),
+but the violations grow at nearly the same rate as r09's 38,300 over the
+whole pass, so spreading the detectors has not yet shown a clear gain in
+routability.
 
 Gate-level simulation
 ---------------------
@@ -136,7 +148,20 @@ in for the final one passed every run from every start:
 
    PASS  gatesim      22 of 22 items passed, 1075 s
 
-The fixed RTL has not been through the clock tree or routing.
+The crossings check on the same pair of netlists passed 18 of 19 entries.
+The reset synchronizer from clk_det into pclk was taken by the scan-output
+entry, whose sources are the unnamed chain-end nets, because the
+synchronizer's source net is unnamed in this netlist too:
+
+::
+
+   FAIL  crossings    18 of 19 items passed, 381 s
+         fail synchroniser/u_rst_det_sync.stage2: u_apb_regs.completer.det_rst_sync.stage1: matches no crossing that an earlier entry has not taken
+
+With the scan-output entry moved last, the FIFO word entry took two chain
+ends instead (``scan_out[61]`` and ``scan_out[62]``), so the order was left as
+it was. The same configuration passed 19 of 19 on the global-route netlist of
+r10. The fixed RTL has not been through the clock tree or routing.
 
 Next
 ----

@@ -61,7 +61,7 @@ estimates.
 | clk_det setup and hold at global route, no overflow | no negative slack | no overflow; -2.5 ps setup and -187.3 ps hold after repair at the slow corner (two-corner repair unfinished) | r11 | open |
 | detailed routing | no violation | 38,300 after the first pass at density 0.60, stopped; not started on r11 | r09 | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | | open |
-| size, structure, crossings | signoff groups | pass, 19 of 19 crossings | r10 | met before routing |
+| size, structure, crossings | signoff groups | pass, 19 of 19 crossings on r10; 18 of 19 on the fixed RTL's stitched netlist (one reset synchronizer taken by the scan-output entry) | r10, r11 | open |
 | SLVT share | at most 25% of instances | 4.6% of 109,136 instances | own, global-route database of r10 | met before detailed routing |
 | idle standard-cell power | at most 15% of full load | 11.0% (3.290 of 29.961 mW at SS, estimate without a clock tree) | own, synthesized netlist of r10 | met before routing |
 | static IR drop | 3% per rail | not run | | open |
