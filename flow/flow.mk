@@ -65,7 +65,10 @@ CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_ROOT_GATE := ICGx5_ASAP7_75t_SL
 CLOCK_LEAF_GATE := ICGx4_ASAP7_75t_SL
-HOLD_MARGIN := 5
+# The hold stage times placement parasitics. In run r17 the routed block
+# lost up to 25 ps of hold against them (-20.3 ps at the fast corner after a
+# 5 ps target), so the target covers that shift.
+HOLD_MARGIN := 20
 # The resizer's hold repair is off in the tree and global-route stages. With
 # both corners loaded it inserted about 20 buffers a minute against 14,000 to
 # 19,000 failing endpoints (runs r11 to r13). The hold stage between the tree

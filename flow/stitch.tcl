@@ -19,11 +19,16 @@ set_case_analysis 0 [get_ports test_mode]
 set domains {}
 set domain_of [dict create]
 set timing_cell [dict create]
+# Every register's clocks, scan flop or not: a synchronizer's first stage can
+# take its D input from a plain flop of another clock, such as the last stage
+# of a reset synchronizer (run r17 ended chain 63 on one).
+set clocks_of [dict create]
 foreach clock {clk_det clk_smp pclk} {
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $cell]
         dict set timing_cell [$inst getName] $cell
+        dict lappend clocks_of [$inst getName] $clock
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
@@ -91,15 +96,20 @@ dict for {clock flops} $domains {
 # Keep chain ends off synchronizer first stages
 # A flop whose D input comes from a register of another clock is a
 # crossing's receiver, and scan_out must not load it.
-proc receives_crossing {inst clock domain_of timing_cell} {
+proc receives_crossing {inst clock clocks_of timing_cell} {
     set data [get_pins -of_objects [dict get $timing_cell [$inst getName]] -filter "lib_pin_name == D"]
     foreach start [get_fanin -to $data -startpoints_only -flat] {
         if {[get_property $start is_port]} {
             continue
         }
         set name [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
-        if {[dict exists $domain_of $name] && [dict get $domain_of $name] ne $clock} {
-            return 1
+        if {![dict exists $clocks_of $name]} {
+            continue
+        }
+        foreach other [dict get $clocks_of $name] {
+            if {$other ne $clock} {
+                return 1
+            }
         }
     }
     return 0
@@ -111,7 +121,7 @@ set index 0
 foreach chain $chains {
     lassign $chain clock flops
     set turns 0
-    while {[receives_crossing [lindex $flops end] $clock $domain_of $timing_cell]} {
+    while {[receives_crossing [lindex $flops end] $clock $clocks_of $timing_cell]} {
         if {[incr turns] >= [llength $flops]} {
             error "every flop of chain $index receives a crossing"
         }
@@ -145,6 +155,9 @@ foreach chain $chains {
     }
     $scan_out connect $source
 
+    if {$turns > 0} {
+        puts "stitch: chain $index turned $turns times, so that its last flop receives no crossing"
+    }
     puts $record "$index $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
     incr index
 }
