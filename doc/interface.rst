@@ -194,7 +194,9 @@ with the error bit set, and counted in ``SECTORS_TRUNCATED``.
 
 Ingress packs three pairs into a word before it reaches the clk_det domain,
 so up to two dropped pairs are counted only when the next start or reset
-flushes the partly filled word.
+flushes the partly filled word. For the same reason a start that is followed
+by fewer than three pairs before ``rst_smp_n`` is asserted can be lost with
+them. Such a sector is neither counted in ``SECTORS_STARTED`` nor retired.
 
 Decoder ports
 -------------

@@ -11,6 +11,18 @@ patience = 3
 [vars]
 flow_dir = "build/faial_det"
 
+# Shift run on the RTL
+# Without chains every flop takes its functional input on scan_clk while
+# shifting, which the run checks at the ports. A stitched netlist shifts its
+# chains instead, so the run stays out of design.json, whose runs gatesim
+# repeats on the netlists.
+[[extra_bench]]
+top = "faial_det_tb"
+files = ["tb/faial_det_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=shift"]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.v"]

@@ -386,5 +386,6 @@ module faial_det_tb;
     `BENCH_TEST("backpressure", run_backpressure)
     `BENCH_TEST("apb", run_apb)
     `BENCH_TEST("testmode", run_testmode)
+    `BENCH_TEST("shift", run_shift)
 
 endmodule

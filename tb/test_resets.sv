@@ -59,9 +59,56 @@
         apb_expect(REG_TAP3, 32'(case_tap[c][3]), what);
     endtask
 
+    // Pairs between a start and rst_smp_n, swept so that the reset meets the start word at the writer
+    localparam int START_LEAD_FIRST = 2;
+    localparam int START_LEAD_LAST  = 6;
+
+    // Shortest lead at which the start word leaves the packer before the reset
+    // A start word that the FIFO takes in the cycle that registers the reset
+    // is lost with its pairs, and no count or retire shows it.
+    localparam int START_LEAD_KEPT = 3;
+
+    // Send a start and a few pairs, then assert rst_smp_n
+    task automatic reset_after_start(input int lead, inout int taken);
+        int          g;
+        logic [31:0] started_before;
+        logic [31:0] started;
+        apb_read(REG_SECTORS_STARTED, started_before);
+        queue_random_pairs(1 + lead, 1'b1, 0);
+        while (pair_queue.size() > 0)
+            @(posedge smp_clock);
+        g = current_sector;
+        @(posedge smp_clock);
+        #0.45;
+        rst_smp_n = 1'b0;
+        truncate_current();
+        repeat (6)
+            @(posedge smp_clock);
+        @(negedge smp_clock);
+        rst_smp_n = 1'b1;
+        wait_det(100);
+
+        // Learn whether the block saw the start
+        apb_read(REG_SECTORS_STARTED, started);
+        if (started == started_before + 1) begin
+            note($sformatf("rst_smp_n %0d pairs after a start: sector %0d truncated", lead, sequence_of(g)));
+            taken++;
+        end else if (started == started_before && lead < START_LEAD_KEPT) begin
+            note($sformatf("rst_smp_n %0d pairs after a start: the start was lost in the packer", lead));
+            sec_live[g] = 0;
+            sector_count = g;
+            truncated_count--;
+        end else begin
+            fail($sformatf("SECTORS_STARTED %0d after rst_smp_n %0d pairs after a start, %0d expected", started, lead,
+                           started_before + 1));
+        end
+        wait_all_retired(20000, "reset_smp");
+    endtask
+
     // rst_smp_n alone
     task automatic run_reset_smp();
         int          a, b, c, d;
+        int          taken;
         logic [31:0] started;
         int          drop_low;
         int          drop_high;
@@ -134,6 +181,15 @@
         expect_counters(sector_count - sequence_base, sector_count - sequence_base, -1, 0, 0, 1, -1, 0,
                         "after rst_smp_n");
         apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "at the end");
+
+        // Assert rst_smp_n while each start waits for its slot
+        taken = 0;
+        for (int lead = START_LEAD_FIRST; lead <= START_LEAD_LAST; lead++)
+            reset_after_start(lead, taken);
+        wait_quiet(20000, "reset_smp");
+        expect_counters(sector_count - sequence_base, sector_count - sequence_base, -1, 0, 0, 1 + taken, -1, 0,
+                        "after the resets that follow a start");
+        apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "after the resets that follow a start");
     endtask
 
     // rst_det_n alone

@@ -145,3 +145,62 @@
         scan_traffic(25, "after test mode");
         expect_counters(4, 4, 0, 0, 0, 4, expected_drop, 0, "after test mode");
     endtask
+
+    // Shift with loose pairs on the sample bus
+    // With no chain stitched, every flop takes its functional input at each
+    // scan_clk edge while shifting, so the input stage takes one pair per edge
+    // and the clk_det domain drops and counts the packed words on scan_clk too.
+    // A stitched netlist shifts its chains instead, which is why this run is
+    // listed for the RTL alone.
+    localparam int SHIFT_PAIRS = 30;
+    localparam int SHIFT_FLUSH_EDGES = 40;
+
+    task automatic run_shift();
+        int sector;
+        watchdog_ns = 100000.0;
+        load_cases();
+        if (!case_ok[0]) begin
+            fail("case0 vectors unusable, function after shift cannot be checked");
+            return;
+        end
+        power_on_reset();
+        agents_default();
+        apb_expect(REG_PAIRS_DROPPED, 0, "before test mode");
+
+        // Enter shift with scan_clk low
+        switch_test_mode(1);
+        scan_clock_on = 0;
+        #20.0;
+        scan_en = 1'b1;
+        #20.0;
+        note("test_mode and scan_en high, functional clocks stopped");
+
+        // Send the pairs on scan_clk and let the words drain
+        queue_random_pairs(SHIFT_PAIRS, 1'b0, 0);
+        scan_clock_on = 1;
+        wait_pairs_sent();
+        repeat (SHIFT_FLUSH_EDGES)
+            @(posedge smp_clock);
+        note($sformatf("%0d pairs sent while shifting", SHIFT_PAIRS));
+
+        // Read the count over APB, still shifting
+        apb_expect(REG_PAIRS_DROPPED, SHIFT_PAIRS, "while shifting");
+        apb_expect(REG_ID, ID_VALUE, "while shifting");
+
+        // Leave shift with scan_clk low, then return to function
+        scan_clock_on = 0;
+        #20.0;
+        scan_en = 1'b0;
+        #20.0;
+        switch_test_mode(0);
+        note("test_mode low, functional clocks running");
+        apb_expect(REG_PAIRS_DROPPED, expected_drop, "after shift");
+        expect_reset_values("after shift");
+
+        // Detect one sector exactly after shift
+        configure_case(0);
+        send_case_sector(0, 0, sector);
+        expect_normal_retire(sector, case_passes[0], 0);
+        wait_quiet(20000, "shift");
+        expect_counters(1, 1, case_passes[0], 0, 0, 0, SHIFT_PAIRS, 0, "after shift");
+    endtask

@@ -55,10 +55,10 @@ estimates.
 |---|---|---|---|---|
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.69 | 1.692 | bench, workload | met |
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
-| testbench runs on RTL | all pass | 11 of 11 | bench | met |
+| testbench runs on RTL | all pass | 11 of 11, and the shift run on the RTL alone | bench | met |
 | testbench runs at gate level | all pass | 22 of 22 on the routed netlist (sign-off gatesim) | r17 | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench | met |
-| RTL coverage, lines and branches | 90%, 90% | 99.9%, 99.7% | bench | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 (28 without the shift run), 18 of 20 | bench | met |
+| RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 102,235 cells with ABC buffers | r07 | within the bar |
 | flops | about 18,000 planned | 28,115, 26,163 behind inferred clock gates | r07 | plan corrected |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 470.9 x 292.7 um) | r07 | met |
