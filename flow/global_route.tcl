@@ -49,10 +49,8 @@ detailed_placement -max_displacement {2000 400}
 route_or_stop repair_design -end_incremental
 
 # Repair setup, then hold where the flow is set to
-# Buffer removal stays off: in run r17 it took out the scan_in port buffers
-# that sign-off's electrical check asks for, and delay cells of the hold
-# stage, and hold at global route fell to -31.2 ps on clk_det and -45.9 ps
-# on scan_clk.
+# Buffer removal stays off, so that the delay cells of the hold stage and
+# the port buffers stay where they were put.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 if {$::env(HOLD_REPAIR)} {
