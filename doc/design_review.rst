@@ -262,22 +262,26 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        ``test=reset_apb``, with an access right after each reset
      - covered
    * - R7, R20
-     - trees built below the root gates, run r10: clk_det insertion 659.0 ps
-       and skew 395.1 ps on placement estimates; the OCC and root gates sit
-       within 10 um of the clock pins (r07, r08)
+     - trees built below the root gates; on the routed, extracted block of
+       run r18 clk_det has 464.2 ps insertion and 85.5 ps skew, clk_smp
+       223.5 ps and 24.9 ps; the OCC and root gates sit within 10 um of the
+       clock pins (r07, r08)
      - open, listed in the pending items
    * - R8
      - clock gates inferred by bit, run r07: 2.4% of flops clocked in idle;
-       ``make idle-ratio`` on the synthesized netlist gives 11.0% of full-load
-       power, an estimate without a clock tree
-     - open until the idle ratio is measured on the routed netlist
+       ``make idle-ratio`` on the routed netlist of run r18 with its
+       extracted parasitics gives 16.8% of full-load power (11.0% on the
+       synthesized netlist of r10, without a clock tree)
+     - open, listed in the pending items
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
        cells with clock gates inferred by bit; 64 scan chains
      - covered, the plan's counts corrected
    * - R10, R11
-     - global-route timing of run r10 only; no routed sign-off timing yet
-     - open
+     - sign-off slack of the routed block of run r18 in func, shift and
+       capture at SS, TT and FF: setup and the port budgets are met, hold
+       misses by up to 9.9 ps at FF
+     - open, listed in the pending items
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
        retires dropped
@@ -288,8 +292,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
    * - R16
      - every bench run from three random power-up states in Verilator;
        ``make reset-x-sim`` keeps the ten control outputs known for 1,000
-       cycles after reset in four-state Icarus on the synthesized netlist of
-       run r10; gate-level bench runs from random starts not run yet
+       cycles after reset in four-state Icarus on the routed netlist of run
+       r18; gate-level bench runs from random starts not run yet
      - open
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up

@@ -17,3 +17,4 @@ r14_reset_synchronizer,frozen (OCC fix),clock tree,0.1,0.0,260.7,0.0,-248.7,,not
 r15_routing_layers,frozen (OCC fix),detailed route first pass (stopped in the second; no database written),-0.2,-0.2,239.7,0.0,-253.4,0,33626 after the first pass,20098,r15_routing_layers.rst
 r16_tree_and_hold,frozen (OCC fix),global route (cut off in its setup repair),0.3,0.0,,,5.0,0 in the initial route,not run,21026,r16_tree_and_hold.rst
 r17_routed,frozen (OCC fix),routed (one detailed-routing pass); full sign-off run,23.7,0.0,330.1,0.0,-20.3,0,34753 router markers after the single pass,21122,r17_routed.rst
+r18_routed,frozen (OCC fix),routed (one detailed-routing pass); full sign-off run,29.1,0.0,323.8,0.0,-9.9,0,34103 router markers after the single pass,22209,r18_routed.rst

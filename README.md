@@ -8,32 +8,34 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r17, after the router's single pass](runs/r17_route.png)
+![Routed block of run r18, after the router's single pass](runs/r18_route.png)
 
-**The block is not signed off.** Run r17 builds it from synthesis through a
-designed clock tree, a hold stage, global routing without overflow and one
-detailed-routing pass to a routed database, GDS and hand-off views, and runs
-the full sign-off (`signoff run signoff/faial_det.toml`, all checks, func,
-shift and capture at SS, TT and FF) on it. The run's routing, levels, goals, faults and record checks had not ended when this was written, so its verdict is not recorded here. Setup is met in
-every mode and corner on the extracted block, and the bench, gate-level
-simulation, equivalence, structure, constraints, grid, macros and power
-checks pass. What fails: the router's single pass leaves 34,753 markers
-(1:32 on 14 threads), which sign-off sees in its drc check and as 1,653
-shorts in LVS; hold misses by up to 20.3 ps on 867 endpoints at FF (7 at
-SS), since the hold stage works from placement estimates with a 5 ps margin
-and no post-route repair exists yet; 67 pins exceed the slew limit at SS,
-the worst on the single tie-low net that crosses the die, which the
-placement stage now splits (commit cc6169d, not yet in a routed run); two
-scan inputs lost their port buffers; the OCC's own registers sit on the
-clock ports with no tree, and eight clock pins exceed 60 ps at TT; and one
-chain ends on a reset synchronizer's first stage. The clk_det tree meets
-its skew limit but not its insertion-delay limit (450.6 ps against 350 ps,
-skew 76.4 ps, on the extracted block), since the farthest registers sit
-behind three clock gates and up to 484 um from the OCC, the idle power
-is 16.9% of full load against 15%, and the static VDD drop is 3.48%
-against 3%. Each open item is listed in
-`signoff/pending`, and run r17's record (`runs/r17_routed.rst`) gives the
-figures and the next steps.
+**The block is not signed off.** Run r18 builds it with the flow of commit
+0fe3235 (chain ends kept off crossing receivers, a tie cell for each tied
+input, buffers kept at global route, a 20 ps hold target), routes it with one
+detailed-routing pass, writes the GDS and hand-off views, and runs the full
+sign-off (`signoff run signoff/faial_det.toml`, all checks, func, shift and
+capture at SS, TT and FF) on it. The verdict is SIGNOFF OPEN: 21 checks
+pass, and routing, drc, lvs, slack, electrical, clocks and ir fail, each on
+the pending list. Setup is met in every mode and corner on the extracted block, and the bench, gate-level simulation,
+equivalence, crossings, structure, constraints, exceptions, grid, macros and
+power checks pass. What fails: the router's single pass leaves 34,103
+markers (1:08 on 14 threads), which sign-off sees in its routing and drc
+checks and as 1,696 shorts in LVS, one of them between VDD and VSS. Hold
+misses by up to 9.9 ps on 46 endpoints at FF and by 3.0 ps on one at SS,
+since no post-route hold repair exists yet. 41 pins exceed the slew limit
+at SS, and `scan_in[63]` has no port buffer, because the ports are buffered
+before the chains are stitched. The OCC's own registers sit on the clock
+ports with no tree, and eight clock pins exceed 60 ps at TT. The clk_det
+tree misses its insertion-delay limit (464.2 ps against 350 ps) and now its
+skew limit too (85.5 ps against 80 ps, from an SRAM clock pin), since the
+farthest registers sit behind three clock gates and up to 484 um from the
+OCC. The idle power is 16.8% of full load against 15%, and the static VDD
+drop is 3.50% against 3%. Each open item is listed in `signoff/pending`,
+and run r18's record (`runs/r18_routed.rst`) gives the figures and the next
+steps. The steps of `make signoff` were run one by one on a build whose
+stages up to global placement come from run r17, with unchanged inputs. The
+target itself has not yet run as one command from a clean checkout.
 
 **RTL freeze.** The RTL is frozen, and with it the outline: a die of
 475.200 x 297.000 um (core 470.880 x 292.680 um), derived in the budgets from
@@ -41,11 +43,11 @@ the cell area of run r07. An RTL change from now on needs a reason from a
 report, a review or a failing test. One change was made since: the on-chip
 clock controllers clear their functional select and gate enables while
 shifting, because gate-level simulation of the stitched netlist failed the
-test-mode run (see run r11). Runs r12 to r17 are built from it.
+test-mode run (see run r11). Runs r12 to r18 are built from it.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r17` are records in
+Figures name the run that made them: `r05` to `r18` are records in
 `runs/`, `bench` is `signoff run --only lock,design,bench,coverage,mutants,goals`
 on the commit that carries this README, and `own` is `make own-checks`.
 Figures that involve the SRAM rest on its typical-only timing model and are
@@ -56,29 +58,30 @@ estimates.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.69 | 1.692 | bench, workload | met |
 | completed passes per sector | 1.69 in the requirements' words | 1.000 | bench, workload | open |
 | testbench runs on RTL | all pass | 11 of 11, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 22 of 22 on the routed netlist (sign-off gatesim) | r17 | met |
+| testbench runs at gate level | all pass | 22 of 22 on the routed netlist (sign-off gatesim) | r18 | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 (28 without the shift run), 18 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 102,235 cells with ABC buffers | r07 | within the bar |
 | flops | about 18,000 planned | 28,115, 26,163 behind inferred clock gates | r07 | plan corrected |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1 (core 470.9 x 292.7 um) | r07 | met |
 | clk_det setup at placement | no worse than -59 ps | +2.4 ps | r12 | met |
-| scan chains | at most 500 flops, one domain each | 64 chains, longest 449 | r07 | met |
-| scan shift through every chain | every chain flushes | 64 of 64, longest 449 flops | own, routed database of r17 | met |
-| no unknown control output after reset, four-state | none | 10 of 10 outputs known for 1,000 cycles | own, routed netlist of r17 | met |
-| clk_det insertion delay | at most 350 ps | 450.6 ps on the routed, extracted block (r16 placement estimate: 452.9 ps) | r17 | open |
-| clk_det skew | at most 80 ps | 76.4 ps on the routed, extracted block | r17 | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 222.6 ps, 24.8 ps on the routed, extracted block | r17 | met |
-| clock-pin slew | at most 60 ps at the typical corner | 8 of 28,124 clock pins over 60 ps at TT on the routed block, worst 132.3 ps at an OCC select flop, and the clock ports drive 5 registers with no tree between (sign-off clocks) | r17 | open |
-| hold after the hold stage, both corners | no negative slack | +5.0 ps, none failing, with 15,689 cells (placement estimate; -195.2 ps on 11,116 clk_det endpoints after the tree) | r17 | met before routing |
-| clk_det setup and hold at global route, no overflow | no negative slack | no overflow; setup 0.0 ps; hold -31.2 ps on 1,205 clk_det and -45.9 ps on 1,157 scan_clk endpoints (global-route estimate, both corners) | r17 | hold open |
-| detailed routing | no violation | 34,753 markers after the single pass (1:32:17 on 14 threads), no open net | r17 | open |
-| setup and hold in func, shift and capture at SS, TT and FF, routed | no negative slack | setup met everywhere; hold -20.3 ps at FF (867 func endpoints), -12.9 ps at TT (66), -9.5 ps at SS (7); SRAM paths are estimates | r17, sign-off | hold open |
-| size, structure, equivalence, crossings | signoff groups | size, structure, equiv and rtl pass; crossings 18 of 19 (chain 63 ends on a reset synchronizer's first stage) | r17, sign-off | open |
-| SLVT share | at most 25% of instances | 5.1% of 120,424 instances | own, routed database of r17 | met |
-| idle standard-cell power | at most 15% of full load | 16.9% (6.562 of 38.938 mW at SS, extracted parasitics, SRAMs left out) | own, routed netlist of r17 | open |
-| static IR drop | 3% per rail | VDD 3.48% (24.3 mV), VSS within | r17, sign-off | open |
-| DRC, LVS, antennas | clean | DRC fails 15 of 18 items in the 288 sampled windows (spacing on M2 to M7 and V3, V4); LVS 1,653 shorts; antennas not judged, the kit has no antenna rules | r17, sign-off | open |
+| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 64 chains, longest 449; sign-off crossings 19 of 19 | r18 | met |
+| scan shift through every chain | every chain flushes | 64 of 64, longest 449 flops | own, routed database of r18 | met |
+| no unknown control output after reset, four-state | none | 10 of 10 outputs known for 1,000 cycles | own, routed netlist of r18 | met |
+| clk_det insertion delay | at most 350 ps | 464.2 ps on the routed, extracted block (r17: 450.6 ps) | r18 | open |
+| clk_det skew | at most 80 ps | 85.5 ps on the routed, extracted block, from the u_bank_s0 SRAM clock pin; flops alone 76.2 ps (r17: 76.4 ps) | r18 | open |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 223.5 ps, 24.9 ps on the routed, extracted block | r18 | met |
+| clock-pin slew | at most 60 ps at the typical corner | 8 of 28,124 clock pins over 60 ps at TT on the routed block, worst 112.9 ps at an OCC select flop, and the clock ports drive 5 registers with no tree between (sign-off clocks) | r18 | open |
+| hold after the hold stage, both corners | no negative slack | +20.0 ps against a 20 ps target, none failing, with 27,798 cells (placement estimate; -195.2 ps on 11,116 clk_det endpoints after the tree) | r18 | met before routing |
+| clk_det setup and hold at global route, no overflow | no negative slack | no overflow; setup +0.1 ps; hold -6.7 ps on 33 clk_det and -18.3 ps on 40 scan_clk endpoints (global-route estimate, both corners; r17: 1,205 and 1,157) | r18 | hold open |
+| detailed routing | no violation | 34,103 markers after the single pass (1:08:05 on 14 threads), no open net | r18 | open |
+| setup and hold in func, shift and capture at SS, TT and FF, routed | no negative slack | setup met everywhere; hold -9.9 ps at FF (46 endpoints in each mode), -5.5 ps at TT (1), -3.0 ps at SS (1), scan_out[63] output hold -9.4 ps at FF (r17: -20.3 ps on 867 at FF); SRAM paths are estimates | r18, sign-off | hold open |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, rtl and crossings (19 of 19) pass | r18, sign-off | met |
+| SLVT share | at most 25% of instances | 4.6% of 132,660 instances | own, routed database of r18 | met |
+| idle standard-cell power | at most 15% of full load | 16.8% (6.570 of 39.072 mW at SS, extracted parasitics, SRAMs left out) | own, routed netlist of r18 | open |
+| static IR drop | 3% per rail | VDD 3.50% (24.5 mV), VSS within | r18, sign-off | open |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 41 pins over the 320 ps slew limit at SS, worst 427.9 ps (r17: 67 pins, 0.87 ns); `scan_in[63]` unbuffered | r18, sign-off | open |
+| DRC, LVS, antennas | clean | DRC fails 17 of 20 items in the 288 sampled windows (spacing on M2 to M7 and V3, V4); LVS 1,696 shorts; antennas not judged, the kit has no antenna rules | r18, sign-off | open |
 
 Open items with their figures are listed in `signoff/pending`.
 
