@@ -126,5 +126,5 @@ of its inputs changes.
 | `scripts/` | the project's own checks (floorplan, clock tree, constraints, scan shift, reset, SLVT, idle power) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, budgets, protocol, integration notes, design review |
-| `runs/` | the runs table, run records and layout pictures |
+| `runs/` | the runs table, run records and layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote for the last full run |
 | `tests/` | unit tests and the test cases that the project writes |
