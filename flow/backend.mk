@@ -25,6 +25,9 @@ ECO_HOLD_MARGIN := 5
 ECO_SLEW_MARGIN := 0
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_L
 ECO_ROUTE_END_ITERATION := 16
+# Clock sinks further than this from their driver, in um, get a buffer
+ECO_CLOCK_REACH := 100
+ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_SL
 
 # Finishing settings
 # The filler placer fills each gap with cells of its neighbours' implant, so
@@ -97,7 +100,8 @@ eco: route
 		"$(FLOW_DIR)/7_route.odb flow/eco.tcl flow/eco_report.tcl flow/rename_nets.tcl flow/libraries.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/7_3_eco_placed.odb $(FLOW_DIR)/7_3_eco_nets.txt" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) /usr/bin/time -v $(OPENROAD) flow/eco.tcl
+		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+		/usr/bin/time -v $(OPENROAD) flow/eco.tcl
 
 eco_route: eco
 	@$(STAGE) eco_route $(LOGS)/7_3_eco_route.log \

@@ -69,6 +69,59 @@ foreach port [get_ports scan_in*] {
         -buffer_name eco_port_[regsub -all {[\[\]]} [get_full_name $port] _]
 }
 
+# Buffer clock sinks far from their driver
+# The tree builder can leave a register far from the leaf buffer that drives
+# it (two at 124 um in run r21, with 117 ps of clock slew at TT against 60 ps),
+# so a buffer at the centre of such sinks takes the long wire.
+set dbu [$block getDbUnitsPerMicron]
+set clock_reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+set far_sinks [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach} {
+                dict lappend far_sinks [$net getName] $iterm
+            }
+        }
+    }
+}
+dict for {net_name iterms} $far_sinks {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {[llength $pin] != 1} {
+            error "eco: no timing pin for [$inst getName]/CLK"
+        }
+        lappend pins $pin
+    }
+    set x [expr {$sum_x / double([llength $iterms]) / $dbu}]
+    set y [expr {$sum_y / double([llength $iterms]) / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock
+    puts "eco: clock net $net_name, [llength $iterms] sinks over $::env(ECO_CLOCK_REACH) um from the driver, buffered at ([format %.1f $x] [format %.1f $y]) um"
+}
+puts "eco: [dict size $far_sinks] clock nets buffered for reach"
+
 # Repair slew, capacitance and fanout
 # A net that the resizer splits keeps its extracted parasitics on the
 # driver's side until the next extraction, and new nets have no wires
