@@ -24,7 +24,7 @@ ECO_HOLD_MARGIN := 5
 # Percent below the slew and capacitance limits
 ECO_SLEW_MARGIN := 0
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_L
-ECO_ROUTE_END_ITERATION := 16
+ECO_ROUTE_END_ITERATION := 64
 # Clock sinks further than this from their driver, in um, get a buffer
 ECO_CLOCK_REACH := 100
 ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_SL

@@ -13,6 +13,22 @@ set block [ord::get_db_block]
 set net_list [open $results/7_3_eco_nets.txt]
 set eco_nets [split [string trim [read $net_list]] \n]
 close $net_list
+puts "eco: [llength $eco_nets] nets changed by the ECO"
+
+# Take up every signal wire
+# The router does not route a block with wires incrementally here. On run
+# r21 it assigned tracks to all guides again on top of the existing wires,
+# reached 4 million markers in its first pass and crashed (signal 11) on a
+# net that the ECO had not touched. The repaired netlist is therefore routed
+# again in full from its guides, which costs about as much as the route stage.
+set taken_up 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken_up
+    }
+}
+puts "eco: took up the wires of $taken_up nets"
 
 # Route the details, working round DRT-1231
 # The router can stop on a pin without an access point on a net that was not
@@ -60,15 +76,16 @@ set report [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 set unrouted 0
-foreach net_name $eco_nets {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] eq "NULL"
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr unrouted
-        puts "eco: $net_name has no wires"
+        if {$unrouted <= 10} {
+            puts "eco: [$net getName] has no wires"
+        }
     }
 }
-puts "eco: $markers router markers, $unrouted ECO nets without wires, $antenna_nets antenna nets"
+puts "eco: $markers router markers, $unrouted nets without wires, $antenna_nets antenna nets"
 
 # Report on the new wires
 extract_block $results/7_3_eco.spef
