@@ -21,6 +21,26 @@ global_connect
 # Rename nets that share an instance's name
 source $::env(FLOW_SCRIPTS)/rename_nets.tcl
 
+# Rename nets that carry a port's name away from the port
+# Hold repair at an output port moves the port onto the net of its new delay
+# cell and leaves the port's name on the old net (scan_out[79] in run r21).
+# In Verilog both are then one signal, which reads as a loop through the delay
+# cells and a port with two drivers.
+set port_renamed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} {
+        continue
+    }
+    set new_name [string map {[ _ ] {}} $name]_source
+    if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+        error "rename: net $name carries a port's name and can't be renamed"
+    }
+    incr port_renamed
+}
+puts "rename: $port_renamed nets renamed apart from the ports whose names they carried"
+
 # Write the database and DEF
 # Extraction drops the router's patches from the block, so everything that
 # carries the layout is written before it.

@@ -15,6 +15,9 @@ from generate_klayout_tech import generate_klayout_tech  # noqa: E402
 # Pin shapes sit on datatype 251 in the platform's layer map, drawn metal on 0.
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
+# M2 in the layer map, and its wire width in DEF units (nm)
+SHORT_ROUTE_LAYER = 20
+SHORT_ROUTE_WIDTH = 18
 
 
 def fail(message):
@@ -48,6 +51,92 @@ def read_components(def_file):
                         unplaced += 1
     return counts, unplaced
 
+
+def short_route_boxes(def_file, layer_name, width):
+    """Boxes of every segment of the routes on a layer that begin or end
+    with a segment shorter than the wire width, in DEF units."""
+    boxes = []
+    half = width // 2
+
+    # Draw one run of points on the layer
+    def add_run(points):
+        if len(points) < 2:
+            return
+        lengths = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:])]
+        if lengths[0] >= width and lengths[-1] >= width:
+            return
+        last = len(points) - 2
+        for number, (a, b) in enumerate(zip(points, points[1:])):
+            a_ext = a[2] if number == 0 and a[2] is not None else half
+            b_ext = b[2] if number == last and b[2] is not None else half
+            if a[1] == b[1]:
+                (low, low_ext), (high, high_ext) = sorted([(a[0], a_ext), (b[0], b_ext)])
+                boxes.append((low - low_ext, a[1] - half, high + high_ext, a[1] + half))
+            else:
+                (low, low_ext), (high, high_ext) = sorted([(a[1], a_ext), (b[1], b_ext)])
+                boxes.append((a[0] - half, low - low_ext, a[0] + half, high + high_ext))
+
+    # Follow a statement through its vias, which change its layer
+    def close(tokens, nondefault):
+        if not tokens or nondefault:
+            return
+        layer = tokens[0]
+        run = []
+        x = y = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else None
+                run.append((x, y, extension))
+                index = end + 1
+                continue
+            via = re.fullmatch(r"VIA(\d)(\d)", token)
+            if via:
+                if layer == layer_name:
+                    add_run(run)
+                bottom, top = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = top if layer == bottom else bottom
+                run = [(x, y, None)] if x is not None else []
+            index += 1
+        if layer == layer_name:
+            add_run(run)
+
+    in_nets = False
+    nondefault = False
+    routing = False
+    statement = []
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.replace("(", " ( ").replace(")", " ) ").split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            if words[0] == "-":
+                nondefault = False
+                routing = False
+                statement = []
+                continue
+            for word in words:
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", ";", "+"):
+                    close(statement, nondefault)
+                    statement = []
+                    routing = word in ("ROUTED", "NEW", "FIXED", "COVER")
+                elif word == "NONDEFAULTRULE":
+                    nondefault = True
+                elif routing:
+                    statement.append(word)
+    return boxes
 
 def main():
     design = os.environ["DESIGN"]
@@ -94,6 +183,19 @@ def main():
                 top.shapes(drawn).insert(shape.polygon)
                 copied += 1
     print(f"gds: copied {copied} pin shapes to drawn metal")
+
+    # Draw short-edged routes again
+    # KLayout's DEF reader joins a route that begins or ends with a segment
+    # shorter than its width, and in run r21 lost 30 M2 wires that way (its
+    # "Joining path" warnings), which the layout-to-database comparison
+    # reports as missing. Every segment of such a route is drawn again as a
+    # box on top of what the reader made.
+    scale = round(0.001 / layout.dbu)
+    metal2 = layout.layer(SHORT_ROUTE_LAYER, DRAWN_DATATYPE)
+    boxes = short_route_boxes(def_file, "M2", SHORT_ROUTE_WIDTH)
+    for x1, y1, x2, y2 in boxes:
+        top.shapes(metal2).insert(pya.Box(x1 * scale, y1 * scale, x2 * scale, y2 * scale))
+    print(f"gds: drew {len(boxes)} segments of short-edged M2 routes again")
 
     # Check for empty cells
     empty = []

@@ -42,7 +42,12 @@ fi
 
 # Compile and shift
 echo "scan_shift: compiling $netlist"
-iverilog -g2005 -o "$out/shift.vvp" -s scan_shift_tb scripts/scan_shift_tb.v "$out/asap7_cells.v" \
+# Size the bench to the scan ports of the netlist
+ports=$(grep -oE "input +\[([0-9]+):0\] +scan_in *;" "$netlist" | grep -oE "[0-9]+" | head -n 1)
+[ -n "$ports" ] || fail "no scan_in port in $netlist"
+ports=$((ports + 1))
+echo "scan_shift: $ports scan ports"
+iverilog -g2005 -P scan_shift_tb.CHAINS=$ports -o "$out/shift.vvp" -s scan_shift_tb scripts/scan_shift_tb.v "$out/asap7_cells.v" \
     tb/fakeram7_2048x39.v "$netlist" >"$out/compile.log" 2>&1 || { tail -n 20 "$out/compile.log"; fail "compile failed"; }
 echo "scan_shift: simulating"
 timeout 1800 vvp -n "$out/shift.vvp" +chains="$out/chains.txt" 2>&1 | tee "$out/shift.log" | grep --line-buffered -E "^(scan_shift|PASS|FAIL)"

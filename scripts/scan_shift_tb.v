@@ -3,7 +3,8 @@
 
 module scan_shift_tb;
 
-    localparam integer CHAINS     = 64;
+    // Set to the number of scan ports by the script
+    parameter  integer CHAINS     = 80;
     localparam integer MAX_CYCLES = 2048;
     localparam integer EXTRA      = 64;
 
@@ -86,6 +87,7 @@ module scan_shift_tb;
     integer chain_parity;
     integer chain_out;
     integer longest;
+    integer listed;
     integer seed;
     integer cycles;
     integer cycle;
@@ -114,7 +116,13 @@ module scan_shift_tb;
             $finish;
         end
         longest = 0;
+        listed = 0;
         while ($fscanf(file, "%d %d %d %d\n", index, chain_length, chain_parity, chain_out) == 4) begin
+            if (index < 0 || index >= CHAINS) begin
+                $display("FAIL scan_shift_sim: chain %0d in the table, the bench has %0d scan ports", index, CHAINS);
+                $finish;
+            end
+            listed = listed + 1;
             length[index] = chain_length;
             parity[index] = chain_parity;
             out_port[index] = chain_out;
@@ -122,6 +130,10 @@ module scan_shift_tb;
                 longest = chain_length;
         end
         $fclose(file);
+        if (listed != CHAINS) begin
+            $display("FAIL scan_shift_sim: %0d chains in the table, %0d scan ports", listed, CHAINS);
+            $finish;
+        end
         cycles = longest + EXTRA;
         if (longest == 0 || cycles > MAX_CYCLES) begin
             $display("FAIL scan_shift_sim: longest chain %0d flops, the bench takes up to %0d", longest,
