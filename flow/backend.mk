@@ -18,11 +18,15 @@ ROUTE_LAST_STAGE := $(lastword $(ROUTE_STAGES))
 ROUTE_ALLOW_MARKERS := 0
 
 # ECO settings
-# Hold is repaired on the extracted block, so a small margin is enough. It
-# covers the 4 to 6 ps that a block's hold loses at the top.
-ECO_HOLD_MARGIN := 5
+# Hold is repaired on the extracted block, and the margin covers what the
+# sign-off timing finds beyond the ECO's own. On run r21 the ECO left +2.9 ps
+# at FF with a 5 ps margin, and sign-off found -2.8 ps on three input paths.
+ECO_HOLD_MARGIN := 10
 # Percent below the slew and capacitance limits
-ECO_SLEW_MARGIN := 0
+# The full ECO route moves pins that the repair left just under the limit
+# over it (run r21: 7 pins after the repair, 10 after the route, all within
+# 26 ps), so the repair aims 10% below the limit.
+ECO_SLEW_MARGIN := 10
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_L
 ECO_ROUTE_END_ITERATION := 64
 # Clock sinks further than this from their driver, in um, get a buffer

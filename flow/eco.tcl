@@ -125,9 +125,7 @@ puts "eco: [dict size $far_sinks] clock nets buffered for reach"
 # Repair slew, capacitance and fanout
 # A net that the resizer splits keeps its extracted parasitics on the
 # driver's side until the next extraction, and new nets have no wires
-# (EST-0027). On run r18, 15 of 41 slew pins still read over the limit after
-# the repair, and 13 with a margin of 20% for twice the new cells. The
-# margin therefore stays 0, and only the count after eco_route is final.
+# (EST-0027), so only the count after eco_route is final.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # Repair hold at both corners

@@ -69,12 +69,14 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses every reset synchronizer, so the tester drives each domain's reset straight from its port. It is set before scan_en falls and held through the capture pulses."
 
 # Scan outputs
-# Name the chain ends by their QN nets, which synthesis leaves unnamed (_N_),
-# because the ends move with every stitch. No port name starts with "_", so the
-# entry makes no input asynchronous.
+# Name the chain ends by their QN nets, which synthesis mostly leaves unnamed
+# (_N_), or by the unit that holds them, because the ends move with every
+# stitch. In run r21 chain 70 ended on a named detector register. No port name
+# starts with "_", "gen_det", "u_" or "det_", so the entry makes no input
+# asynchronous.
 [[crossing]]
 scheme = "other"
-from = ["_*"]
+from = ["_*", "gen_det*", "u_*", "det_*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out is read only by the tester. It strobes the chain ends after the capture pulses, once they are stable, and nothing samples them in function."
