@@ -319,30 +319,29 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        ``test=reset_apb``, with an access right after each reset
      - covered
    * - R7, R20, R22
-     - two gates in front of every fast sink, SLVT trunk on a wide rule; at
-       the tree stage of run r19 clk_det has 395.7 ps insertion and 37.8 ps
-       skew, clk_smp 237.2 ps and 23.0 ps (placement estimates); on the
-       routed, extracted block of run r18 (three detectors) clk_det had
-       464.2 ps and 85.5 ps; the retire registers are fenced at the mouth of
-       channel 8; no routed four-detector block exists yet
+     - two gates in front of every fast sink, SLVT trunk on a wide rule; on
+       the routed, extracted block of run r21 clk_det has 417.7 ps insertion
+       and 62.5 ps skew, clk_smp 231.0 ps and 22.3 ps; the third attempt
+       (run r22, bank registers fenced low, shared runs, larger root gates)
+       reached 396.4 ps at the tree stage; the retire registers are fenced
+       at the mouth of channel 8
      - open, listed in the pending items
    * - R8
      - clock gates inferred by bit, run r07: 2.4% of flops clocked in idle;
-       ``make idle-ratio`` on the routed netlist of run r18 with its
-       extracted parasitics gives 15.3% of full-load power (the 16.8% first
-       recorded read no parasitics); the idle breakdown puts most of the
-       rest in leakage of the leaf buffers and in the ungated rest-of-clk_det
-       root branch, and the frozen RTL gives the registers behind that root
-       load enables, not yet measured
+       ``make idle-ratio`` on the routed netlist of run r21 with its
+       extracted parasitics gives 16.0% of full-load power (r18, three
+       detectors: 15.3%); the idle breakdown of r21 puts 3.62 of the 8.67 mW
+       in leakage of the SLVT buffers below the shut leaf gates and 1.91 mW
+       in the branches behind the root gates
      - open, listed in the pending items
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
        cells with clock gates inferred by bit; 64 scan chains
      - covered, the plan's counts corrected
    * - R10, R11
-     - sign-off slack of the routed block of run r18 in func, shift and
-       capture at SS, TT and FF: setup and the port budgets are met, hold
-       misses by up to 9.9 ps at FF
+     - sign-off slack of the routed block of run r21 in func, shift and
+       capture at SS and FF: setup and the port budgets are met, hold misses
+       by 2.8 ps at FF on three input paths
      - open, listed in the pending items
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
@@ -355,10 +354,11 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - every bench run from three random power-up states in Verilator;
        ``make reset-x-sim`` keeps the ten control outputs known for 1,000
        cycles after reset in four-state Icarus on the routed netlist of run
-       r18; ``make gate-bench`` passes all runs from two random seeds and
-       from closed gates on a synthesized four-detector netlist of an earlier
-       RTL, and fails as it must with one root gate held shut through reset;
-       the frozen RTL's and the routed netlists not run yet
+       r21; ``make gate-bench`` passes all 36 runs from two random seeds and
+       from closed gates on the frozen RTL's synthesized netlist, and fails
+       as it must with one root gate held shut through reset; on the routed
+       netlist of r21 the first runs pass, and the set (about 17 minutes a
+       run) did not finish
      - open
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
@@ -386,13 +386,12 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - open
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
-       netlist of run r18 with SDF delays, both tester habits: FF passes, SS
-       misses a full pulse by 2 ps at one detector register
+       netlist of run r21 with SDF delays, both tester habits: FF passes, SS
+       misses a full pulse by 4 ps at three clk_det registers
      - open, listed in the pending items
    * - R25
      - the OCC registers and enable flops hang on buffered trees of their
-       own in runs r19 and r20, and no clock pin exceeds 60 ps at TT after
-       r19's hold stage (placement estimate); no routed four-detector block
-       and no sign-off clocks check yet
-     - open
+       own; on the routed, extracted block of run r21 no clock pin exceeds
+       60 ps at TT (worst 58.9 ps, ``make clock-slew``)
+     - covered
 

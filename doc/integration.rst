@@ -10,10 +10,10 @@ and margins are derived in *Faial-DET budgets*.
 
 The block is signed off only when its README says so. Until then the views
 come from the best routed database, and every open item is listed in
-``signoff/pending`` with its figure. The figures below come from run r18
-(three detectors, 64 scan chains), the last routed run, and each names the
-run or sign-off run that produced it. The design now has four detectors and
-80 scan chains, and its own figures will replace these once it is routed.
+``signoff/pending`` with its figure. The figures below come from run r21,
+the first routed build of the four-detector block with 80 scan chains, and
+each names the run that produced it. Where a figure is still that of run r18
+(three detectors, 64 chains), the text says so.
 
 Hand-off views
 --------------
@@ -90,7 +90,7 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-Run r18 has 64 chains and so 216 pins on the south edge.
+The pin order of run r21 (``faial_det_pins.csv``) has these counts.
 
 Clocks
 ------
@@ -120,12 +120,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-sign-off run of r18 measured it on the extracted parasitics (the mean of the
-early and late arrivals). The views of r18 give the same means in
-``faial_det_latency.csv``. The earliest and latest registers come from the
-clock report at SS (``make clock-report``, without derates).
+hand-off views of run r21 give it in ``faial_det_latency.csv`` (the mean of
+the early and late arrivals on the extracted parasitics). The earliest and
+latest registers come from the clock report at SS (``make clock-report`` on
+the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r18
+.. list-table:: Clock latency of run r21
    :header-rows: 1
 
    * - clock port
@@ -133,32 +133,28 @@ clock report at SS (``make clock-report``, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 413.3 ps
-     - 274.6 ps
-     - 378.7 to 464.2 ps
+     - 378.5 ps
+     - 252.2 ps
+     - 355.2 to 417.7 ps
    * - ``clk_smp``
-     - 220.2 ps
-     - 141.0 ps
-     - 198.6 to 223.5 ps
+     - 224.7 ps
+     - 144.0 ps
+     - 208.7 to 231.0 ps
    * - ``pclk``
-     - 127.9 ps
-     - 80.9 ps
-     -
-   * - ``scan_clk`` (shift)
-     - 506.3 ps
-     - 339.2 ps
+     - 133.7 ps
+     - 83.7 ps
      -
 
-The hand-off shift SDC refers the scan ports to a register with a
-``scan_clk`` arrival of 318.3 ps at SS. The flow's OpenROAD session finds
-that lower mean because it passes only the falling edge of ``scan_clk``
-through the clock gates in shift, as the run record *r18 Hand-off results*
-explains.
+The views do not list ``scan_clk``. Run r18 measured its mean in shift at
+506.3 ps (SS) and 339.2 ps (FF) on the three-detector block, and the
+hand-off shift SDC refers the scan ports to a register with the ``scan_clk``
+arrival that the flow's session finds, as the run record *r18 Hand-off
+results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r18 misses that
-limit, and its latest register (an SRAM clock pin of bank ``S0``) sees the
-clock 464.2 ps after the port.
+OCC and root gate included, to match the decoder's tree. Run r21 misses that
+limit, and its latest register (a detector 3 register in the south-east of
+the band) sees the clock 417.7 ps after the port.
 
 Port timing
 -----------
@@ -295,8 +291,7 @@ Test
      - two pulses of ``clk_det`` and of ``clk_smp`` from the block's own
        controllers, the pclk domain on ``scan_clk``
 
-Full scan has 80 chains from ``scan_in[79:0]`` to ``scan_out[79:0]`` (64 in
-run r18). A chain holds at most 500 flops and stays within one clock domain.
+Full scan has 80 chains from ``scan_in[79:0]`` to ``scan_out[79:0]``. A chain holds at most 500 flops and stays within one clock domain.
 The reset synchronizers are bypassed in test mode, so the tester drives the
 resets directly, and ``test_mode`` must stay at 1 for the whole test.
 
@@ -322,16 +317,15 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r18 (``make occ-pulse``, routed netlist with the
-extracted delays of each corner) moved each controller from shift to capture
+The pulse simulation of run r21 (``make occ-pulse``, routed netlist with the
+extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
-latest register of every branch it found exactly two pulses per capture,
-their rising edges one period apart, and no scan_clk edge within 5 ns of a
-capture pulse. At FF every phase was full, the shortest 563 ps in clk_det and
-661 ps in clk_smp. At SS one clk_det register (detector 1) saw low phases of
-551 ps against the 553 ps that a full pulse needs, because the r18 tree
-delays its falling edge 37 ps more than its rising edge. The run record
-*r18 Hand-off results* gives every figure.
+latest register of every branch it finds exactly two pulses per capture,
+their rising edges one period apart. At FF every phase is full with both
+habits. At SS three clk_det registers (in detectors 0 and 1 and in the sector
+manager) see low phases of 549 ps against the 553 ps that a full pulse needs,
+because the tree delays their falling edge more than their rising edge, and
+the specification's pulse limit is not met there.
 
 Power
 -----
@@ -339,23 +333,27 @@ Power
 The block's grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps,
 and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
-VSS points on the r18 outline.
+VSS points on the four-detector outline (run r21).
 
-.. list-table:: Power and static IR drop of run r18 (sign-off run)
+.. list-table:: Static IR drop of run r21 and power of run r18 (sign-off runs)
    :header-rows: 1
 
    * - rail
-     - power, sustained workload at TT
-     - static drop at the worst instance
+     - power, sustained workload at TT (run r18, three detectors)
+     - static drop at the worst instance (run r21)
      - limit
    * - VDD
      - 95.5 mW (38.2 mW in standard cells, 57.3 mW in the SRAMs)
-     - 24.5 mV (3.50%), at a clock buffer near the south edge
+     - 8.0 mV (1.15%)
      - 3%
    * - VSS
      - the return of the same current
-     - 12.2 mV (1.74%), at a detector clock buffer
+     - 8.6 mV (1.23%)
      - 3%
+
+The power of the four-detector block under the same workload is 54.2 mW in
+standard cells at SS (run r21's idle-ratio check, SRAMs left out); the
+sign-off run's power figure of r21 is not quoted here.
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole
@@ -366,7 +364,8 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r18 measures 16.8% (6.570 of 39.072 mW at SS).
+sustained workload. Run r21 measures 16.0% (8.668 of 54.231 mW at SS), over
+the limit (see ``signoff/pending``).
 
 Estimates
 ---------

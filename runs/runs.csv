@@ -20,3 +20,5 @@ r17_routed,frozen (OCC fix),routed (one detailed-routing pass); full sign-off ru
 r18_routed,frozen (OCC fix),routed (one detailed-routing pass); full sign-off run,29.1,0.0,323.8,0.0,-9.9,0,34103 router markers after the single pass,22209,r18_routed.rst
 r19_four_detectors,frozen (four detectors),global route (clock nets on M4 to M7),0.1,0.0,129.9,0.0,-28.3,0,not routed,26135,r19_four_detectors.rst
 r20_four_detectors,frozen (four detectors),global route (four complex cells kept out),0.2,0.0,148.0,0.0,-10.2,0,not routed,26512,r19_four_detectors.rst
+r21_routed,frozen (four detectors),routed with the post-route ECO; full sign-off run,4.9,0.0,100.9,0.0,-2.8,0,0 router markers; DRC deck open on 9 rules,26534,r21_routed.rst
+r22_clock_trial,frozen (four detectors),tree stage (clk_det insertion trial on r21's placement),-0.6,,,,,,not routed,,r22_clock_trial.rst

@@ -8,31 +8,31 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r18, the last routed build, with three detectors](runs/r18_route.png)
+![Routed block of run r21, the first routed build with four detectors](runs/r21_route.png)
 
-**The block is not signed off.** The last routed build and full sign-off run
-are those of run r18, with three detectors: SIGNOFF OPEN, with routing, drc,
-lvs, slack (hold), electrical, clocks and ir failing (see
-the record *r18 Chain ends, tie cells and hold target; full sign-off*). The design has since moved to four detectors, 80 scan
-chains and two clock gates in front of every fast clock sink, and runs r19
-and r20 take it through placement, the clock tree, the hold stage and global
-routing on the new outline (see the record *r19, r20 Four detectors:
-outline, clock tree and hold stage*). No routed
-database of the four-detector block exists yet, so the hand-off views, GDS
-and every routed figure below are still r18's. `make signoff` has not run as
-one command from a clean checkout.
+**The block is not signed off.** Run r21 is the first routed build of the
+four-detector block. Its detailed route converged with no marker, and its
+sign-off run (`signoff run`, all groups, on the routed database) left drc,
+slack (hold), electrical and the clock limits open, and failed structure,
+equivalence, rtl and crossings on two faults of the finishing that the run
+itself found. Both faults are fixed in the finishing and GDS scripts, and on
+r21's ECO database finished again with the fix, structure, equiv, rtl, lvs
+and crossings pass (`signoff run --only`, each in its own folder). See the
+record *r21 Four detectors routed; full sign-off*.
 
-What the four-detector design has reached: the sustained workload completes
-2.000 passes per sector with a pool capacity of 2.219, both over the 1.7
-goals; the outline is 489.024 x 305.640 um (149,465 um2 against 155,000); every
-register and SRAM clock pin of clk_det and clk_smp sits behind at most two
-gates; clk_det skew is within its limit at the tree stage (37.8 ps in r19,
-placement estimate) and clk_smp meets both limits, but clk_det insertion
-delay is 395.7 ps against 350 ps (r19, placement estimate; 419.6 ps in r20);
-the hold stage adds 3,500 delay cells (r18 added 27,769). Open: detailed
-routing to convergence, DRC, LVS, routed hold and slew with the post-route
-ECO stage, clk_det insertion delay, idle power and static drop on a routed
-block, and the OCC pulse width at SS.
+What is closed on r21: the two throughput goals (2.000 completed passes and
+2.219 pool passes per sector), the outline (149,465 um2 against 155,000),
+routing with no marker, LVS, setup in every mode and corner, static IR drop
+(VDD 1.15%, VSS 1.23%), clk_det skew (62.5 ps) and both clk_smp limits, the
+gate-level bench on the routed netlist (24 of 24 in sign-off), scan shift
+through all 80 chains and the four-state reset check. What is open, each in
+`signoff/pending` with its figure and cause: hold at FF by 2.8 ps on three
+input paths, 10 pins up to 26 ps over the slew limit, DRC rules that the
+routed metal and the clock trunk's double width break, clk_det insertion
+delay (417.7 ps against 350 ps, three attempts), idle power (16.0% against
+15%), the OCC low phase at SS (549 ps against 553 ps) and three mutant
+survivors. `make signoff` has not yet run as one command from a clean
+checkout of the current commit, and release 1.0 is not declared.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -47,7 +47,7 @@ failing test.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r20` are records in `runs/`,
+Figures name the run that made them: `r05` to `r22` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -59,8 +59,8 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 22 of 22 on the routed netlist of r18 (sign-off gatesim); the four-detector netlists not yet run | r18 | open for the new design |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 11 of 11 runs from seed 1, seed 2 and closed gates on a synthesized four-detector netlist of an earlier RTL (before the later-pass rule and the idle enables); the frozen RTL's and the routed netlists not run | own, `make gate-bench` | open |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r21 (sign-off gatesim) | r21, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; on r21's routed netlist the first runs pass (about 17 minutes each), the whole set did not finish in the session | r21, own, `make gate-bench` | open on the routed netlist |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
@@ -68,24 +68,24 @@ placement or global-route parasitics.
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
 | clk_det setup at placement | no worse than -59 ps | +6.0 ps | r19 | met |
 | scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 455, ordered again after the tree so that 31,844 of 35,802 links share a leaf driver | r19 | met before routing |
-| scan shift through every chain | every chain flushes | 64 of 64 on the routed database of r18; four-detector block not run | own, `make scan-shift-sim` | open for the new design |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r18; four-detector netlist not run | own, `make reset-x-sim` | open for the new design |
+| scan shift through every chain | every chain flushes | 80 of 80 on r21's finished database (the bench drove only 64 of the 80 chains before, and found chain 79 broken on the first finish) | r21, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r21 | r21, own, `make reset-x-sim` | met |
 | gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r19, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 395.7 ps at the tree stage (r20: 419.6 ps; routed r18: 464.2 ps), trunk 232.6 ps against 155 ps | r19 | open |
-| clk_det skew | at most 80 ps | 37.8 ps at the tree stage (r20: 45.5 ps; routed r18: 85.5 ps) | r19 | met before routing |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 237.2 ps, 23.0 ps at the tree stage | r19 | met before routing |
-| clock-pin slew | at most 60 ps at the typical corner | 0 of 37,296 clock pins over 60 ps at TT after the hold stage, worst 52.3 ps (routed r18: 8 over, worst 112.9 ps) | r19, own, `make clock-slew` | met before routing |
-| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target, 3,500 delay cells, 232.1 um2 (r18: 27,769) | r19 | met before routing |
-| setup and hold at global route, no overflow | no negative slack | no overflow with the clock nets on M6 to M7; clk_det setup +0.2 ps; hold -10.2 ps on one endpoint, for the post-route ECO (global-route estimate; r19 with clocks on M4 to M7: -28.3 ps on about 200) | r20 | hold open |
-| detailed routing | no violation | r18: 34,103 markers after one pass; four-detector block not routed | r18 | open |
-| setup and hold in func, shift and capture at SS, TT and FF, routed | no negative slack | r18: setup met, hold -9.9 ps at FF; the post-route ECO stage repairs r18's extracted block to +8.7 ps at SS and +5.1 ps at FF before its routing (not routed) | r18 | open |
-| size, structure, equivalence, crossings | signoff groups | pass on r18 | r18, sign-off | open for the new design |
-| SLVT share | at most 25% of instances | 4.6% of r18's 132,660 instances | own, `make slvt-share` | open for the new design |
-| idle standard-cell power | at most 15% of full load | 15.3% on r18's routed netlist with its parasitics (6.969 of 45.517 mW at SS, SRAMs left out; the 16.8% recorded before read no parasitics); the RTL's new load enables are not yet measured | own, `make idle-ratio` | open |
-| static IR drop | 3% per rail | r18: VDD 3.50%; the M8 straps at half pitch give 0.97% on r18's block and 0.64% on the placed r19 block (estimates of the flow's own analysis, not sign-off) | r18 | open |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | r18: 41 pins over the slew limit, `scan_in[63]` unbuffered; the stitch now buffers every scan input | r18, sign-off | open |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes; SS misses by 2 ps (551 ps low phase at one detector register against 553 ps) | r18, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | r18: DRC fails 17 of 20 items, LVS 1,696 shorts; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r18, sign-off | open |
+| clk_det insertion delay | at most 350 ps | 417.7 ps on the routed, extracted block; trunk 266.6 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage) | r21, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 62.5 ps on the routed, extracted block | r21, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 231.0 ps, 22.3 ps on the routed, extracted block | r21, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | 0 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 58.9 ps (two registers at 116.8 ps after the hold stage, buffered by the ECO) | r21, own, `make clock-slew` | met |
+| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target, 3,580 delay cells, 239.9 um2 (r18: 27,769) | r21 | met before routing |
+| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.2 ps, hold -10.2 ps on one endpoint, for the post-route ECO (global-route estimate) | r21 | hold left to the ECO |
+| detailed routing | no violation | 0 markers after 7 passes in one 29-minute session, and 0 again after the ECO route | r21 | met |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup met everywhere (clk_det +4.9 ps at SS in the flow); hold -2.8 ps at FF on 3 endpoints in func and 4 in capture, from the input `dec_wr_data[0]` | r21, sign-off | open |
+| size, structure, equivalence, crossings | signoff groups | size passes on r21; structure, equiv, rtl and crossings pass on r21 finished again with the port-net rename and the widened scan-output crossing entry | r21, sign-off `--only` | met |
+| SLVT share | at most 25% of instances | 5.8% of r21's 142,370 instances | r21, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 16.0% on r21's routed netlist with its parasitics (8.668 of 54.231 mW at SS, SRAMs left out); 3.62 mW of it is leakage of SLVT clock buffers below the shut leaf gates | r21, own, `make idle-ratio` | open |
+| static IR drop | 3% per rail | VDD 1.15%, VSS 1.23% (estimates: SRAM power is assumed) | r21, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 10 pins over 320 ps at SS, worst 346.2 ps; capacitance met; every scan input buffered | r21, sign-off | open |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS three clk_det registers see a 549 ps low phase against 553 ps, with both habits | r21, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | LVS passes on r21 finished again with the GDS fix; DRC breaks 9 rules in the sampled windows (V1.M2.EN.2 65,890, M3.S.6 2,149, M2.S.6 333, M6.W.3 40 and M7.W.3 8 on the trunk's double width, and 4 more); antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r21, sign-off | open |
 
 Open items with their figures are listed in `signoff/pending`.
 
