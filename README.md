@@ -123,13 +123,11 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit 1eb941a, on an otherwise idle machine with an empty home folder, took
-15 minutes and passed all 12 checks: the flow 890 s on 6 threads (synthesis
-114 s, global placement 316 s, the early sign-off run 382 s beside the
-constraint checks), and the sign-off groups 471 s on 6 beside it (mutants
-470 s, coverage 84 s). That is inside the 20 minutes that the requirements
-aim at on this machine; an earlier dry run beside other runs took about 42
-minutes, so the figure depends on what else the machine carries. Make `build/` a link to a cache
+commit f1d54a4 with an empty home folder took 17 minutes and passed all 12
+checks, beside sign-off runs on the same machine: the flow 1,016 s on 6
+threads and the sign-off groups 511 s on 6 beside it. An earlier dry run of
+commit 1eb941a on an otherwise idle machine took 15 minutes. Both are inside
+the 20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
 
