@@ -140,6 +140,12 @@ no synthesized netlist beside the database.)
    * - electrical
      - open: 10 pins over the slew limit at SS
      - not run again
+   * - clocks
+     - pass (the pending row is removed)
+     - not run again
+   * - sdc, constrained, exceptions
+     - pass
+     - not run again
 
 The DRC deck ran on 304 of the die's 1,519 windows. With the route clean,
 what it finds is in the metal itself. The largest rule is V1.M2.EN.2 (65,890
