@@ -224,6 +224,10 @@ gates are shut, and 1.91 mW in the switching of the branches behind the root
 gates. Buffers of a lower-leakage flavour below the leaf gates would take
 most of the first share, at some cost in insertion delay.
 
+The run's routing, parasitics, levels, goals, faults and record groups were
+still running (the routing check tile by tile) when this record was written,
+after 2 hours, so the run has no verdict line here.
+
 Not run on r21: ``make signoff`` as one command from a clean checkout (a
 rebuild in a clean checkout was started and stopped at the detailed route,
 to leave the machine to the sign-off runs), the full gate-level bench on the

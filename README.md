@@ -13,9 +13,12 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 **The block is not signed off.** Run r21 is the first routed build of the
 four-detector block. Its detailed route converged with no marker, and its
 sign-off run (`signoff run`, all groups, on the routed database) left drc,
-slack (hold), electrical and the clock limits open, and failed structure,
-equivalence, rtl and crossings on two faults of the finishing that the run
-itself found. Both faults are fixed in the finishing and GDS scripts, and on
+slack (hold) and electrical open, passed clocks, ir and the timing-constraint
+groups, and failed structure, equivalence, rtl and crossings on two faults of
+the finishing that the run itself found. Its routing, parasitics, levels,
+goals, faults and record groups had not reported when this README was
+written, so r21 has no SIGNOFF verdict line and `runs/signoff.csv` is still
+r18's. Both faults are fixed in the finishing and GDS scripts, and on
 r21's ECO database finished again with the fix, structure, equiv, rtl, lvs
 and crossings pass (`signoff run --only`, each in its own folder). See the
 record *r21 Four detectors routed; full sign-off*.
