@@ -357,8 +357,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        r21; ``make gate-bench`` passes all 36 runs from two random seeds and
        from closed gates on the frozen RTL's synthesized netlist, and fails
        as it must with one root gate held shut through reset; on the routed
-       netlist of r21 the first runs pass, and the set (about 17 minutes a
-       run) did not finish
+       netlist of r21 the detect run passes from both seeds and from closed
+       gates (3 of 36), and the other runs (about 17 minutes each) had not
+       finished
      - open
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up

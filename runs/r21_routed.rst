@@ -195,7 +195,8 @@ On the finished database:
      - FF passes with both tester habits; SS fails with both, three clk_det
        registers at a 549 ps low phase against 553 ps
    * - ``make gate-bench`` (routed netlist)
-     - the first runs pass, about 17 minutes each; the set did not finish
+     - ``test=detect`` passes from seed 1, seed 2 and closed gates (3 of 36
+       runs, about 17 minutes each); the other runs had not finished
 
 The latest clk_det path by stage on the routed block:
 

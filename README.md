@@ -63,7 +63,7 @@ placement or global-route parasitics.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
 | testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r21 (sign-off gatesim) | r21, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; on r21's routed netlist the first runs pass (about 17 minutes each), the whole set did not finish in the session | r21, own, `make gate-bench` | open on the routed netlist |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; on r21's routed netlist the detect run passes from seed 1, seed 2 and closed gates (3 of 36, about 17 minutes each); the other runs had not finished at hand-in | r21, own, `make gate-bench` | open on the routed netlist |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
