@@ -129,7 +129,7 @@ no synthesized netlist beside the database.)
        scan-output entry did not name
      - pass, 19 of 19, with the entry widened
    * - ir
-     - pass: VDD 1.15%, VSS 1.23% (the pending row is removed)
+     - VDD 1.15%, VSS 1.23%; failed only on its unneeded pending row (removed)
      - not run again
    * - drc
      - open, 2 of 11 items
@@ -141,7 +141,13 @@ no synthesized netlist beside the database.)
      - open: 10 pins over the slew limit at SS
      - not run again
    * - clocks
-     - pass (the pending row is removed)
+     - pass on its items; failed only on its unneeded pending row (removed)
+     - not run again
+   * - routing
+     - open: M2 minimum area 49,545, corner spacing on M2 to M7
+     - not run again
+   * - goals
+     - pass
      - not run again
    * - sdc, constrained, exceptions
      - pass
@@ -225,9 +231,24 @@ gates are shut, and 1.91 mW in the switching of the branches behind the root
 gates. Buffers of a lower-leakage flavour below the leaf gates would take
 most of the first share, at some cost in insertion delay.
 
-The run's routing, parasitics, levels, goals, faults and record groups were
-still running (the routing check tile by tile) when this record was written,
-after 2 hours, so the run has no verdict line here.
+The run took 7,495 s to its last group and ended::
+
+   SIGNOFF FAIL faial_det (not signed off): 17 passed; failed: equiv, rtl, structure, crossings, ir, clocks, record; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ir and clocks failed only on their pending rows, which nothing failed under
+any more (both removed), and record on ``runs/signoff.csv``, which still
+holds r18's figures (its power is now 104.93 mW, cell area 26,160 um2). The
+goals group passes. The routing group holds the routed wires to rules that
+the router did not report::
+
+   OPEN  routing      4 of 20 items passed, 7495 s
+         fail rules/Corner_Spacing/M2: 766
+         fail rules/Corner_Spacing/M3: 5385
+         fail rules/Corner_Spacing/M4: 2136
+         fail rules/Min_Area/M2: 49545
+
+Why the router's own check and the sign-off check differ on minimum area and
+corner spacing was not found in this run.
 
 Not run on r21: ``make signoff`` as one command from a clean checkout (a
 rebuild in a clean checkout was started and stopped at the detailed route,

@@ -12,13 +12,14 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 
 **The block is not signed off.** Run r21 is the first routed build of the
 four-detector block. Its detailed route converged with no marker, and its
-sign-off run (`signoff run`, all groups, on the routed database) left drc,
-slack (hold) and electrical open, passed clocks, ir and the timing-constraint
-groups, and failed structure, equivalence, rtl and crossings on two faults of
-the finishing that the run itself found. Its routing, parasitics, levels,
-goals, faults and record groups had not reported when this README was
-written, so r21 has no SIGNOFF verdict line and `runs/signoff.csv` is still
-r18's. Both faults are fixed in the finishing and GDS scripts, and on
+sign-off run (`signoff run`, all groups, on the routed database) ended
+SIGNOFF FAIL: routing, drc, slack (hold) and electrical open; structure,
+equivalence, rtl and crossings failed on two faults of the finishing that the
+run itself found; ir and clocks failed only because their pending rows were
+no longer needed (both rows are removed); record failed because
+`runs/signoff.csv` still holds r18's figures. The goals, clocks, ir and the
+timing-constraint groups pass. The sign-off routing check finds M2 minimum
+area and corner spacing markers where the router reported none. Both faults are fixed in the finishing and GDS scripts, and on
 r21's ECO database finished again with the fix, structure, equiv, rtl, lvs
 and crossings pass (`signoff run --only`, each in its own folder). See the
 record *r21 Four detectors routed; full sign-off*.
