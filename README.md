@@ -81,7 +81,7 @@ placement or global-route parasitics.
 | clock-pin slew | at most 60 ps at the typical corner | 0 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 58.9 ps (two registers at 116.8 ps after the hold stage, buffered by the ECO) | r21, own, `make clock-slew` | met |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target, 3,580 delay cells, 239.9 um2 (r18: 27,769) | r21 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.2 ps, hold -10.2 ps on one endpoint, for the post-route ECO (global-route estimate) | r21 | hold left to the ECO |
-| detailed routing | no violation | 0 markers after 7 passes in one 29-minute session, and 0 again after the ECO route | r21 | met |
+| detailed routing | no violation | the router leaves 0 markers after 7 passes in one 29-minute session, and 0 after the ECO route; the sign-off routing check finds M2 minimum area (49,545) and corner spacing markers on M2 to M7 | r21, sign-off | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup met everywhere (clk_det +4.9 ps at SS in the flow); hold -2.8 ps at FF on 3 endpoints in func and 4 in capture, from the input `dec_wr_data[0]` | r21, sign-off | open |
 | size, structure, equivalence, crossings | signoff groups | size passes on r21; structure, equiv, rtl and crossings pass on r21 finished again with the port-net rename and the widened scan-output crossing entry | r21, sign-off `--only` | met |
 | SLVT share | at most 25% of instances | 5.8% of r21's 142,370 instances | r21, own, `make slvt-share` | met |
