@@ -54,16 +54,17 @@ ci:
 	    floorplan-check-fails "make --no-print-directory check-floorplan-case THREADS=$(THREADS)"
 
 # Full sign-off
-# Builds the block to its hand-off views, then runs the sign-off command on
-# every check and mode and the project's own checks on the routed database.
-# Every step runs even when an earlier one fails, and the target fails if any
-# did.
+# Builds the block to its GDS, then writes the hand-off views and runs the
+# sign-off command on every check and mode and the project's own checks on
+# the routed database, side by side. Every step runs even when another
+# fails, and the target fails if any did.
 .PHONY: signoff
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
 signoff:
-	$(MAKE) --no-print-directory views THREADS=$(THREADS)
-	tests/run_checks.sh \
+	$(MAKE) --no-print-directory gds THREADS=$(THREADS)
+	CHECK_JOBS=7 tests/run_checks.sh \
+	    views "$(MAKE) --no-print-directory views THREADS=$(THREADS)" \
 	    signoff "signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR)" \
 	    clock-report "$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef" \
 	    own-checks "$(MAKE) --no-print-directory own-checks SHIFT_DATABASE=$(FLOW_DIR)/final.odb RESET_NETLIST=$(FLOW_DIR)/final.v SLVT_DATABASE=$(FLOW_DIR)/final.odb POWER_DESIGN=$(FLOW_DIR)/final.v POWER_SPEF=$(FLOW_DIR)/final.spef" \

@@ -209,8 +209,8 @@ A repeater (``BUFx16f``) takes 14.5 ps plus 0.31 ps per fF of load. M6 has
 11.9 ohm and 0.176 fF per um at single width, so a 130 um run is 1.5 kohm and
 23 fF. With 7 fF of repeater and taps at its end such a stage takes about
 24 ps in the buffer and 29 ps in the wire, 41 ps per 100 um. The trunk's
-double width halves the wire's resistance and brings a stage to about 38 ps,
-or 30 ps per 100 um, so the repeaters stand at most 130 um apart
+triple width cuts the wire's resistance to a third and brings a stage to
+about 33 ps, or 25 ps per 100 um, so the repeaters stand at most 130 um apart
 (``CLOCK_TRUNK_PITCH``). The flow estimates every clock net that drives no
 register on M6 at single width, which overstates each trunk stage by about
 14 ps.
@@ -219,7 +219,7 @@ The trunk climbs from the main root gate to the lower edge of the SRAM row
 and runs east and west along it to the outermost channel mouths, with no
 run that passes its loads and turns back. A tap buffer at each mouth drives
 the channel's leaf gates and SRAM gates. The trunk's nets take a rule of
-double width and double spacing on M6 and M7, and every clock net that drives
+triple width and double spacing on M6 and M7, and every clock net that drives
 no register is routed on M6 and M7, because the global router takes one
 layer range for all of them.
 

@@ -10,7 +10,7 @@ set start [clock seconds]
 
 # Estimate clock wires on M6
 # The platform's clock resistance assumes thin layers. Clock nets above the
-# leaves route on M6 and M7, and the trunk's double width is left out of the
+# leaves route on M6 and M7, and the trunk's triple width is left out of the
 # estimate, which makes the trunk look slower than it is.
 set_wire_rc -clock -layer M6
 
@@ -22,10 +22,13 @@ puts "clock tree: balanced after [expr {[clock seconds] - $start}] s"
 check_placement
 
 # Route the trunk wide
-# Every net that a trunk, launch or run buffer drives takes double width and
-# spacing on M6 and M7. That covers the climb, both arms with their channel
-# taps and every run from a root gate into the band.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Every net that a trunk, launch or run buffer drives takes triple width and
+# double spacing on M6 and M7. That covers the climb, both arms with their
+# channel taps and every run from a root gate into the band. The kit forbids
+# an M6 or M7 width that is an even multiple of the minimum (M6.W.3 and
+# M7.W.3), which the double width of run r21 broke, so the trunk is three
+# minimum widths wide.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clk_det_(trunk_|band$)|_launch$|_run[0-9]+_[0-9]+$} [$inst getName]]} {

@@ -87,6 +87,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $markers router markers, $unrouted nets without wires, $antenna_nets antenna nets"
 
+# Write the database
+# It is written ahead of the extraction, because extract_parasitics drops
+# the router's patch shapes from the wires. Run r21's ECO database kept
+# 11 of them against 288,942 after the route stage, and the sign-off
+# routing check found 49,545 M2 minimum-area markers on it. Markers fail the stage as in the route stages, unless
+# ROUTE_ALLOW_MARKERS is 1.
+write_db $results/7_3_eco.odb
+
 # Report on the new wires
 extract_block $results/7_3_eco.spef
 set limit_violations [report_eco routed]
@@ -97,10 +105,7 @@ if {$limit_violations > 0} {
 set report_stage 7_3_eco
 source $::env(PROJECT_SCRIPTS)/timing_report.tcl
 
-# Write the database
-# Markers fail the stage as in the route stages, unless ROUTE_ALLOW_MARKERS
-# is 1.
-write_db $results/7_3_eco.odb
+# Fail on open nets and markers
 if {$unrouted > 0} {
     error "eco: $unrouted nets have no wires"
 }
