@@ -17,6 +17,7 @@ set_wire_rc -clock -layer M6
 # Build the trees and balance them
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 puts "clock tree: built after [expr {[clock seconds] - $start}] s"
+source $::env(FLOW_SCRIPTS)/leaf_vt.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 puts "clock tree: balanced after [expr {[clock seconds] - $start}] s"
 check_placement

@@ -171,7 +171,7 @@ restitch: cts
 
 cts: place
 	@$(STAGE) cts $(LOGS)/6_cts.log \
-		"$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/libraries.tcl scripts/timing_report.tcl scripts/clock_slew_report.tcl $(FLOW_SDC)" \
+		"$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow/leaf_vt.tcl flow/clock_balance.tcl flow/libraries.tcl scripts/timing_report.tcl scripts/clock_slew_report.tcl $(FLOW_SDC)" \
 		"$(FLOW_DIR)/6_cts.odb" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CLOCK_ENV) $(PAD_ENV) $(CORNER_ENV) $(OPENROAD) flow/cts.tcl
 
