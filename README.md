@@ -105,7 +105,7 @@ also need the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan check, beside `signoff run --only lock,design,bench,coverage,mutants`, the reference-model and unit tests and the OCC pulse simulation on the RTL; then the capture-exception check and the failing cases of the floorplan and capture checks |
-| `make signoff` | builds the block to its hand-off views (routing sessions and the post-route ECO included), then runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check |
+| `make signoff` | builds the block to its GDS (routing sessions and the post-route ECO included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make bench-later-case` | shows the later-pass run failing on a manager that ignores the rule |
@@ -127,11 +127,11 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit f1d54a4 with an empty home folder took 17 minutes and passed all 12
-checks, beside sign-off runs on the same machine: the flow 1,016 s on 6
-threads and the sign-off groups 511 s on 6 beside it. An earlier dry run of
-commit 1eb941a on an otherwise idle machine took 15 minutes. Both are inside
-the 20 minutes that the requirements aim at. Make `build/` a link to a cache
+commit 002f2d9 with an empty home folder passed all 12 checks in 1,257 s
+(21 minutes), beside a full flow run on 12 threads on the same machine; the
+sign-off groups took 595 s of it. An earlier dry run of commit 1eb941a on an
+otherwise idle machine took 15 minutes, inside the 20 minutes that the
+requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
 
