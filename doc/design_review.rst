@@ -108,16 +108,12 @@ The table after the findings gives the state of each.
      - the project's insertion-delay script on a trial tree of the placed
        trial netlist, then on every routed run
    * - R8
-     - Request buffers for every master at every bank (about 5,650 flops) and
-       the other bank registers stay clocked in idle, about a third of all
-       flops. Clock power does not depend on data, so the idle ratio exceeds
-       15% unless clock power is under 43% of full load.
-     - serious
-     - One request register per master with the grant returned in the same
-       cycle, bank clock gates open only while a request is in flight, one
-       gate on every SRAM clock pin, and at most 10% of flops clocked in idle.
-     - an early idle estimate from the first synthesized netlist, then the
-       project's idle-ratio script on the idle and sustained runs
+     - clock gates inferred by bit, run r07: 2.4% of flops clocked in idle;
+       ``make idle-ratio`` on the routed netlist of run r23 with its
+       extracted parasitics gives 11.6% of full-load power (5.777 of
+       49.987 mW), after the clock buffers below the leaf gates became LVT;
+       run r21 with SLVT buffers there gave 16.0%
+     - covered
    * - R9
      - Counted from the design's own structures the block has about 18,000
        flops, 13,000 to 15,000 um2 of cells and perhaps 75,000 instances,
@@ -321,7 +317,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
    * - R7, R20, R22
      - two gates in front of every fast sink, SLVT trunk on a wide rule; on
        the routed, extracted block of run r21 clk_det has 417.7 ps insertion
-       and 62.5 ps skew, clk_smp 231.0 ps and 22.3 ps; the third attempt
+       and 62.5 ps skew, clk_smp 231.0 ps and 22.3 ps, and run r23 (LVT
+       leaf buffers, trunk of triple width) 433.4 ps and 60.3 ps, clk_smp
+       240.5 ps and 30.6 ps; the third attempt
        (run r22, bank registers fenced low, shared runs, larger root gates)
        reached 396.4 ps at the tree stage; the retire registers are fenced
        at the mouth of channel 8
@@ -339,9 +337,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        cells with clock gates inferred by bit; 64 scan chains
      - covered, the plan's counts corrected
    * - R10, R11
-     - sign-off slack of the routed block of run r21 in func, shift and
-       capture at SS and FF: setup and the port budgets are met, hold misses
-       by 2.8 ps at FF on three input paths
+     - sign-off slack of the routed block of run r23 in func, shift and
+       capture at SS and FF: the port budgets are met, setup misses by
+       20.3 ps at SS on two register paths and hold by 1.9 ps at FF on one
+       SRAM input (run r21: setup met, hold -2.8 ps on three input paths)
      - open, listed in the pending items
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
@@ -357,9 +356,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        r21; ``make gate-bench`` passes all 36 runs from two random seeds and
        from closed gates on the frozen RTL's synthesized netlist, and fails
        as it must with one root gate held shut through reset; on the routed
-       netlist of r21 the detect run passes from both seeds and from closed
-       gates (3 of 36), and the other runs (about 17 minutes each) had not
-       finished
+       netlist of r21 33 of the 36 runs pass (every run but workload, from
+       both seeds and from closed gates, up to 28 minutes a run), and the
+       three workload runs had not finished at hand-in
      - open
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
@@ -387,12 +386,15 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - open
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
-       netlist of run r21 with SDF delays, both tester habits: FF passes, SS
-       misses a full pulse by 4 ps at three clk_det registers
+       netlist of run r23 with SDF delays, both tester habits: FF passes, SS
+       misses a full pulse by up to 7 ps at five clk_det registers (run r21:
+       4 ps at three)
      - open, listed in the pending items
    * - R25
      - the OCC registers and enable flops hang on buffered trees of their
        own; on the routed, extracted block of run r21 no clock pin exceeds
-       60 ps at TT (worst 58.9 ps, ``make clock-slew``)
-     - covered
+       60 ps at TT (worst 58.9 ps, ``make clock-slew``); on run r23 no
+       register clock pin does, but 6 leaf-gate clock pins reach up to
+       64.8 ps
+     - open, listed in the pending items
 

@@ -10,9 +10,9 @@ and margins are derived in *Faial-DET budgets*.
 
 The block is signed off only when its README says so. Until then the views
 come from the best routed database, and every open item is listed in
-``signoff/pending`` with its figure. The figures below come from run r21,
-the first routed build of the four-detector block with 80 scan chains, and
-each names the run that produced it. Where a figure is still that of run r18
+``signoff/pending`` with its figure. The figures below come from run r23,
+the clean rebuild of the four-detector block with 80 scan chains, or from
+run r21 before it, and each names the run that produced it. Where a figure is still that of run r18
 (three detectors, 64 chains), the text says so.
 
 Hand-off views
@@ -90,7 +90,7 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-The pin order of run r21 (``faial_det_pins.csv``) has these counts.
+The pin order of runs r21 and r23 (``faial_det_pins.csv``, the same file in both) has these counts.
 
 Clocks
 ------
@@ -120,12 +120,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-hand-off views of run r21 give it in ``faial_det_latency.csv`` (the mean of
+hand-off views of run r23 give it in ``faial_det_latency.csv`` (the mean of
 the early and late arrivals on the extracted parasitics). The earliest and
 latest registers come from the clock report at SS (``make clock-report`` on
 the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r21
+.. list-table:: Clock latency of run r23
    :header-rows: 1
 
    * - clock port
@@ -133,16 +133,16 @@ the routed and extracted database, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 378.5 ps
-     - 252.2 ps
-     - 355.2 to 417.7 ps
+     - 396.8 ps
+     - 262.1 ps
+     - 373.1 to 433.4 ps
    * - ``clk_smp``
-     - 224.7 ps
-     - 144.0 ps
-     - 208.7 to 231.0 ps
+     - 233.1 ps
+     - 146.8 ps
+     - 209.9 to 240.5 ps
    * - ``pclk``
-     - 133.7 ps
-     - 83.7 ps
+     - 138.9 ps
+     - 85.2 ps
      -
 
 The views do not list ``scan_clk``. Run r18 measured its mean in shift at
@@ -152,9 +152,9 @@ arrival that the flow's session finds, as the run record *r18 Hand-off
 results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r21 misses that
-limit, and its latest register (a detector 3 register in the south-east of
-the band) sees the clock 417.7 ps after the port.
+OCC and root gate included, to match the decoder's tree. Run r23 misses that
+limit, and its latest register (a detector 2 register) sees the clock
+433.4 ps after the port.
 
 Port timing
 -----------
@@ -317,15 +317,15 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r21 (``make occ-pulse``, routed netlist with the
+The pulse simulation of run r23 (``make occ-pulse``, routed netlist with the
 extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
 latest register of every branch it finds exactly two pulses per capture,
 their rising edges one period apart. At FF every phase is full with both
-habits. At SS three clk_det registers (in detectors 0 and 1 and in the sector
-manager) see low phases of 549 ps against the 553 ps that a full pulse needs,
-because the tree delays their falling edge more than their rising edge, and
-the specification's pulse limit is not met there.
+habits. At SS five clk_det registers (in the four detectors and in the
+retire unit) see low phases of 546 to 553 ps, rounded, against the 553 ps that a full
+pulse needs, because the tree delays their falling edge more than their
+rising edge, and the specification's pulse limit is not met there.
 
 Power
 -----
@@ -351,9 +351,8 @@ VSS points on the four-detector outline (run r21).
      - 8.6 mV (1.23%)
      - 3%
 
-The power of the four-detector block under the same workload is 54.2 mW in
-standard cells at SS (run r21's idle-ratio check, SRAMs left out); the
-sign-off run's power figure of r21 is not quoted here.
+The power of the four-detector block under the same workload is 50.0 mW in
+standard cells at SS (run r23's idle-ratio check, SRAMs left out).
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole
@@ -364,8 +363,9 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r21 measures 16.0% (8.668 of 54.231 mW at SS), over
-the limit (see ``signoff/pending``).
+sustained workload. Run r23 measures 11.6% (5.777 of 49.987 mW at SS),
+within the limit, after the clock buffers below the leaf gates became LVT
+(run r21, with SLVT buffers there, measured 16.0%).
 
 Estimates
 ---------

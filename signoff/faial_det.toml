@@ -71,12 +71,13 @@ reason = "test_mode bypasses every reset synchronizer, so the tester drives each
 # Scan outputs
 # Name the chain ends by their QN nets, which synthesis mostly leaves unnamed
 # (_N_), or by the unit that holds them, because the ends move with every
-# stitch. In run r21 chain 70 ended on a named detector register. No port name
-# starts with "_", "gen_det", "u_" or "det_", so the entry makes no input
-# asynchronous.
+# stitch. Every name must match a chain end, so the list follows the build:
+# in run r21 chain 70 ended on a top-level det_ register, in run r23 none
+# does. No port name starts with "_", "gen_det" or "u_", so the entry makes
+# no input asynchronous.
 [[crossing]]
 scheme = "other"
-from = ["_*", "gen_det*", "u_*", "det_*"]
+from = ["_*", "gen_det*", "u_*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out is read only by the tester. It strobes the chain ends after the capture pulses, once they are stable, and nothing samples them in function."
