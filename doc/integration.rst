@@ -335,20 +335,20 @@ and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
 VSS points on the four-detector outline (run r21).
 
-.. list-table:: Static IR drop of run r21 and power of run r18 (sign-off runs)
+.. list-table:: Static IR drop of run r23 and power of run r18 (sign-off runs)
    :header-rows: 1
 
    * - rail
      - power, sustained workload at TT (run r18, three detectors)
-     - static drop at the worst instance (run r21)
+     - static drop at the worst instance (run r23)
      - limit
    * - VDD
      - 95.5 mW (38.2 mW in standard cells, 57.3 mW in the SRAMs)
-     - 8.0 mV (1.15%)
+     - 8.4 mV (1.21%)
      - 3%
    * - VSS
      - the return of the same current
-     - 8.6 mV (1.23%)
+     - 8.9 mV (1.27%)
      - 3%
 
 The power of the four-detector block under the same workload is 50.0 mW in

@@ -8,35 +8,42 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r21, the first routed build with four detectors](runs/r21_route.png)
+![Routed block of run r23, the clean rebuild with four detectors](runs/r23_route.png)
 
-**The block is not signed off.** Run r21 is the first routed build of the
-four-detector block. Its detailed route converged with no marker, and its
-sign-off run (`signoff run`, all groups, on the routed database) ended
-SIGNOFF FAIL: routing, drc, slack (hold) and electrical open; structure,
-equivalence, rtl and crossings failed on two faults of the finishing that the
-run itself found; ir and clocks failed only because their pending rows were
-no longer needed (both rows are removed); record failed because
-`runs/signoff.csv` still holds r18's figures. The goals, clocks, ir and the
-timing-constraint groups pass. The sign-off routing check finds M2 minimum
-area and corner spacing markers where the router reported none. Both faults are fixed in the finishing and GDS scripts, and on
-r21's ECO database finished again with the fix, structure, equiv, rtl, lvs
-and crossings pass (`signoff run --only`, each in its own folder). See the
-record *r21 Four detectors routed; full sign-off*.
+**The block is not signed off, and release 1.0 is not declared.** Run r23 is
+`make signoff` as one command on a clean checkout of commit 002f2d9 (see the
+record *r23 Clean rebuild and full sign-off*). Its sign-off run had not
+ended when this hand-in was made, so its verdict is not known: routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record had
+not reported, and 17 groups had passed. The causes of r21's routing and DRC misses are found and
+fixed: the ECO stage extracted the block before writing its database, which
+dropped the router's patch shapes, and the clock trunk's double width broke
+the kit's rule against even multiples of the minimum width. On r23 the DRC
+deck finds no judged marker, electrical limits are met, and LVS passes.
+The sign-off routing check had not finished when this hand-in was made: its
+first pass over tiles of 17 um found 84 candidate markers (end-of-line
+keep-out, end-of-line and metal spacing, corner spacing and minimum width,
+each on a single net), which the check confirms only where its passes at
+21.3 and 13.1 um find them too, and those passes had not run.
 
-What is closed on r21: the two throughput goals (2.000 completed passes and
-2.219 pool passes per sector), the outline (149,465 um2 against 155,000),
-routing with no marker, LVS, setup in every mode and corner, static IR drop
-(VDD 1.15%, VSS 1.23%), clk_det skew (62.5 ps) and both clk_smp limits, the
-gate-level bench on the routed netlist (24 of 24 in sign-off), scan shift
-through all 80 chains and the four-state reset check. What is open, each in
-`signoff/pending` with its figure and cause: hold at FF by 2.8 ps on three
-input paths, 10 pins up to 26 ps over the slew limit, DRC rules that the
-routed metal and the clock trunk's double width break, clk_det insertion
-delay (417.7 ps against 350 ps, three attempts), idle power (16.0% against
-15%), the OCC low phase at SS (549 ps against 553 ps) and three mutant
-survivors. `make signoff` has not yet run as one command from a clean
-checkout of the current commit, and release 1.0 is not declared.
+What is closed on r23: DRC and LVS,
+slew and capacitance, static IR drop, the idle ratio (11.6%, after the clock
+buffers below the leaf gates became LVT), clk_det skew (60.3 ps) and both
+clk_smp limits, the gate-level bench on the routed netlist in sign-off (24 of
+24), scan shift through all 80 chains and the four-state reset check. The
+throughput goals and the outline are judged by the goals group, which had
+not reported on r23 (on r21 it passed, and the bench and placement groups
+pass on r23). What
+is open, each in `signoff/pending` with its figure and cause: setup at SS by
+20.3 ps on two register paths and hold at FF by 1.9 ps on one SRAM input,
+both after the full route that follows the post-route ECO; clk_det insertion
+delay (433.4 ps against 350 ps, three attempts); six leaf-gate clock pins up
+to 64.8 ps of slew at TT; the OCC low phase at SS (546 ps against 553 ps);
+and three mutant survivors. The sign-off run also failed groups whose
+pending rows r23 no longer needs (drc, electrical), the scan-output crossing
+entry, whose name list r23's stitch no longer matched (fixed since). The
+record group is bound to fail, because `runs/signoff.csv` still holds r18's
+figures.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -51,7 +58,7 @@ failing test.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r22` are records in `runs/`,
+Figures name the run that made them: `r05` to `r23` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -63,33 +70,33 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r21 (sign-off gatesim) | r21, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; on r21's routed netlist the detect run passes from seed 1, seed 2 and closed gates (3 of 36, about 17 minutes each); the other runs had not finished at hand-in | r21, own, `make gate-bench` | open on the routed netlist |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r23 (sign-off gatesim) | r23, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; 33 of 36 on r21's routed netlist (every run but workload, up to 28 minutes a run); the three workload runs had not finished at hand-in | r21, own, `make gate-bench` | open on the routed netlist |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 131,208 cells with ABC buffers (r20, with four complex cells kept out: 136,757) | r19 | within the bar |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
 | clk_det setup at placement | no worse than -59 ps | +6.0 ps | r19 | met |
-| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 455, ordered again after the tree so that 31,844 of 35,802 links share a leaf driver | r19 | met before routing |
-| scan shift through every chain | every chain flushes | 80 of 80 on r21's finished database (the bench drove only 64 of the 80 chains before, and found chain 79 broken on the first finish) | r21, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r21 | r21, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r19, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 417.7 ps on the routed, extracted block; trunk 266.6 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage) | r21, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 62.5 ps on the routed, extracted block | r21, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 231.0 ps, 22.3 ps on the routed, extracted block | r21, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | 0 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 58.9 ps (two registers at 116.8 ps after the hold stage, buffered by the ECO) | r21, own, `make clock-slew` | met |
-| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target, 3,580 delay cells, 239.9 um2 (r18: 27,769) | r21 | met before routing |
-| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.2 ps, hold -10.2 ps on one endpoint, for the post-route ECO (global-route estimate) | r21 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after 7 passes in one 29-minute session, and 0 after the ECO route; the sign-off routing check finds M2 minimum area (49,545) and corner spacing markers on M2 to M7 | r21, sign-off | open |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup met everywhere (clk_det +4.9 ps at SS in the flow); hold -2.8 ps at FF on 3 endpoints in func and 4 in capture, from the input `dec_wr_data[0]` | r21, sign-off | open |
-| size, structure, equivalence, crossings | signoff groups | size passes on r21; structure, equiv, rtl and crossings pass on r21 finished again with the port-net rename and the widened scan-output crossing entry | r21, sign-off `--only` | met |
-| SLVT share | at most 25% of instances | 5.8% of r21's 142,370 instances | r21, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 16.0% on r21's routed netlist with its parasitics (8.668 of 54.231 mW at SS, SRAMs left out); 3.62 mW of it is leakage of SLVT clock buffers below the shut leaf gates | r21, own, `make idle-ratio` | open |
-| static IR drop | 3% per rail | VDD 1.15%, VSS 1.23% (estimates: SRAM power is assumed) | r21, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 10 pins over 320 ps at SS, worst 346.2 ps; capacitance met; every scan input buffered | r21, sign-off | open |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS three clk_det registers see a 549 ps low phase against 553 ps, with both habits | r21, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | LVS passes on r21 finished again with the GDS fix; DRC breaks 9 rules in the sampled windows (V1.M2.EN.2 65,890, M3.S.6 2,149, M2.S.6 333, M6.W.3 40 and M7.W.3 8 on the trunk's double width, and 4 more); antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r21, sign-off | open |
+| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 457, ordered again after the tree | r23 | met |
+| scan shift through every chain | every chain flushes | 80 of 80 on r23's routed database | r23, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r23 | r23, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r23, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 433.4 ps on the routed, extracted block; trunk 270.8 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r23, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 60.3 ps on the routed, extracted block | r23, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.5 ps, 30.6 ps on the routed, extracted block | r23, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | 6 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 64.8 ps, all on leaf gates; no register clock pin over (r21: none over) | r23, own, `make clock-slew` | open |
+| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r23 | met before routing |
+| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.3 ps, hold -27.4 ps on 8 endpoints, for the post-route ECO (global-route estimate) | r23 | hold left to the ECO |
+| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes) and 0 after the ECO route; the sign-off routing check's first pass found 84 candidate markers, each on a single net, and its confirming passes had not run at hand-in (r21: 49,545 M2 minimum-area markers, from the dropped patches) | r23, sign-off | open |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup -20.3 ps at SS on 2 endpoints (func, capture), hold -1.9 ps at FF on 1 SRAM input (func, shift, capture); the post-route ECO left +19.2 ps and +10.0 ps before the full route that follows it | r23, sign-off | open |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv and rtl pass on r23; crossings failed on the scan-output entry's det_ name, which r23 no longer matches, and pass with the entry fixed (`signoff run --only crossings` on r23's database) | r23, sign-off | met |
+| SLVT share | at most 25% of instances | 2.3% of r23's 143,535 instances | r23, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.6% on r23's routed netlist with its parasitics (5.777 of 49.987 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r23, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r23, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r23, sign-off | met |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 546 to 553 ps against 553 ps, with both habits | r23, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r23, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
