@@ -182,8 +182,8 @@ Sign-off
 --------
 
 The sign-off run started at 01:48 UTC, 2.5 hours into the build, beside the
-hand-off views (1,311 s) and the own checks. The groups that had reported
-when this record was written (each line from the run's log)::
+hand-off views (1,311 s) and the own checks. Its log, in the order the groups
+reported::
 
    PASS  size         2 of 2 items passed, 32 s
    PASS  structure    6 of 6 items passed, 68 s
@@ -226,15 +226,49 @@ is dropped, and ``signoff run --only crossings`` on r23's database then
 passes. The entry follows the stitch, which makes it fragile, and a stable
 name for the chain ends would be better.
 
-The groups routing, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record had not reported at hand-in, and the run's verdict is not
-known. The routing check's first pass over 17 um tiles found 84 candidate
-markers, each on a single net: 51 end-of-line keep-out, 9 end-of-line
-spacing, 9 metal spacing, 9 corner spacing and 3 minimum width, on clock
-leaf nets and signal nets. It keeps only the markers that its passes at
-21.3 and 13.1 um find as well, and those passes had not run. record will
-fail, because ``runs/signoff.csv`` still holds r18's figures and no
-``--record`` run was made on r23.
+The run ended at 03:42 UTC, 6,447 s after it started (the make command took
+4 hours 27 minutes in all)::
+
+   PASS  exceptions   3 of 3 items passed, 6447 s
+   PASS  constrained  26 of 26 items passed, 6448 s
+   PASS  clocks       27 of 27 items passed, 6448 s
+   PASS  sdc          32 of 32 items passed, 6448 s
+   FAIL  routing      5 of 6 items passed, 7081 s
+           fail pending/*: nothing fails under the pending row faial_det:routing: remove the row
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       7 of 22 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_aborted_passes_per_sector, bench_detected_passes_per_sector
+   SIGNOFF FAIL faial_det (not signed off): 22 passed; failed: crossings, routing, drc, electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The routing check's first pass over 17 um tiles found 84 candidate markers,
+each on a single net, and none of them came back at 21.3 and 13.1 um, so the
+routing rules pass and the r21 row is removed. Of the five failed groups,
+four fail only on what r23 fixed (three pending rows that are no longer
+needed, and the crossing entry). record fails because ``runs/signoff.csv``
+still holds r18's figures and no ``--record`` run was made on r23, so the
+next full run fails it as well until that is done. Main figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r23
+   * - completed and pool passes per sector
+     - 2.000, 2.219
+   * - die area
+     - 149,465 um2
+   * - standard-cell area, placed cells
+     - 26,296 um2, 143,535
+   * - wire length, router markers
+     - 1,435,431 um, 0
+   * - power, sustained workload (TT, SRAMs from the 3 mW assumption)
+     - 103.5 mW, of which 58.8 mW in the SRAMs
+   * - static IR drop
+     - VDD 1.21%, VSS 1.27%
+   * - setup, hold (worst mode and corner)
+     - -20.3 ps (SS), -1.9 ps (FF)
+   * - DRC deck, judged markers
+     - 0
 
 Own checks
 ----------
@@ -309,8 +343,6 @@ covered only by sign-off's gatesim group (24 of 24).
 What was not done
 -----------------
 
-- The sign-off run's verdict: routing and the timing-constraint groups had
-  not reported, and the record group was bound to fail.
 - A second, incremental ECO round on the routed database to recover the
   40 ps of setup that the full route of the repaired netlist cost.
 - ``signoff run --record`` on r23's database, and ``--release``.

@@ -22,4 +22,4 @@ r19_four_detectors,frozen (four detectors),global route (clock nets on M4 to M7)
 r20_four_detectors,frozen (four detectors),global route (four complex cells kept out),0.2,0.0,148.0,0.0,-10.2,0,not routed,26512,r19_four_detectors.rst
 r21_routed,frozen (four detectors),routed with the post-route ECO; full sign-off run,4.9,0.0,100.9,0.0,-2.8,0,0 router markers; DRC deck open on 9 rules,26534,r21_routed.rst
 r22_clock_trial,frozen (four detectors),tree stage (clk_det insertion trial on r21's placement),-0.6,,,,,,not routed,,r22_clock_trial.rst
-r23_clean_signoff,frozen (four detectors),make signoff from a clean checkout; sign-off run stopped before routing and the timing-constraint groups reported,-20.3,-40.0,98.5,0.0,-1.9,0,DRC deck clean; routing check unfinished,,r23_clean_signoff.rst
+r23_clean_signoff,frozen (four detectors),make signoff from a clean checkout; SIGNOFF FAIL (stale pending rows and record),-20.3,-40.0,98.5,0.0,-1.9,0,0 router markers; routing check and DRC deck clean,26296,r23_clean_signoff.rst

@@ -12,38 +12,34 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 
 **The block is not signed off, and release 1.0 is not declared.** Run r23 is
 `make signoff` as one command on a clean checkout of commit 002f2d9 (see the
-record *r23 Clean rebuild and full sign-off*). Its sign-off run had not
-ended when this hand-in was made, so its verdict is not known: routing,
-clocks, sdc, constrained, exceptions, levels, goals, faults and record had
-not reported, and 17 groups had passed. The causes of r21's routing and DRC misses are found and
-fixed: the ECO stage extracted the block before writing its database, which
-dropped the router's patch shapes, and the clock trunk's double width broke
-the kit's rule against even multiples of the minimum width. On r23 the DRC
-deck finds no judged marker, electrical limits are met, and LVS passes.
-The sign-off routing check had not finished when this hand-in was made: its
-first pass over tiles of 17 um found 84 candidate markers (end-of-line
-keep-out, end-of-line and metal spacing, corner spacing and minimum width,
-each on a single net), which the check confirms only where its passes at
-21.3 and 13.1 um find them too, and those passes had not run.
+record *r23 Clean rebuild and full sign-off*). The command took 4 hours 27
+minutes on 12 threads and its sign-off run ended SIGNOFF FAIL: 22 groups
+passed; routing, drc and electrical failed only because their pending rows
+were no longer needed (the rows are removed); crossings failed on the
+scan-output entry, whose name list r23's stitch no longer matched (fixed
+since, and `signoff run --only crossings` on r23 passes); record failed
+because `runs/signoff.csv` still holds r18's figures; slack is open. The
+causes of r21's routing and DRC misses are found and fixed: the ECO stage
+extracted the block before writing its database, which dropped the router's
+patch shapes, and the clock trunk's double width broke the kit's rule
+against even multiples of the minimum width. On r23 the sign-off routing
+check and the DRC deck find no marker, electrical limits are met, and LVS
+passes.
 
-What is closed on r23: DRC and LVS,
+What is closed on r23: detailed routing, DRC and LVS,
 slew and capacitance, static IR drop, the idle ratio (11.6%, after the clock
 buffers below the leaf gates became LVT), clk_det skew (60.3 ps) and both
 clk_smp limits, the gate-level bench on the routed netlist in sign-off (24 of
-24), scan shift through all 80 chains and the four-state reset check. The
-throughput goals and the outline are judged by the goals group, which had
-not reported on r23 (on r21 it passed, and the bench and placement groups
-pass on r23). What
+24), scan shift through all 80 chains, the four-state reset check, the two
+throughput goals (2.000 and 2.219 passes per sector) and the outline. What
 is open, each in `signoff/pending` with its figure and cause: setup at SS by
 20.3 ps on two register paths and hold at FF by 1.9 ps on one SRAM input,
 both after the full route that follows the post-route ECO; clk_det insertion
 delay (433.4 ps against 350 ps, three attempts); six leaf-gate clock pins up
 to 64.8 ps of slew at TT; the OCC low phase at SS (546 ps against 553 ps);
-and three mutant survivors. The sign-off run also failed groups whose
-pending rows r23 no longer needs (drc, electrical), the scan-output crossing
-entry, whose name list r23's stitch no longer matched (fixed since). The
-record group is bound to fail, because `runs/signoff.csv` still holds r18's
-figures.
+and three mutant survivors. The record group fails until a `signoff run
+--record` on a routed build renews `runs/signoff.csv`, which did not fit
+into this hand-in.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -88,7 +84,7 @@ placement or global-route parasitics.
 | clock-pin slew | at most 60 ps at the typical corner | 6 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 64.8 ps, all on leaf gates; no register clock pin over (r21: none over) | r23, own, `make clock-slew` | open |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r23 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.3 ps, hold -27.4 ps on 8 endpoints, for the post-route ECO (global-route estimate) | r23 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes) and 0 after the ECO route; the sign-off routing check's first pass found 84 candidate markers, each on a single net, and its confirming passes had not run at hand-in (r21: 49,545 M2 minimum-area markers, from the dropped patches) | r23, sign-off | open |
+| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes) and 0 after the ECO route; the sign-off routing check passes its rules (84 candidates of its first pass did not recur at the other tile sizes; r21: 49,545 M2 minimum-area markers, from the dropped patches) | r23, sign-off | met |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup -20.3 ps at SS on 2 endpoints (func, capture), hold -1.9 ps at FF on 1 SRAM input (func, shift, capture); the post-route ECO left +19.2 ps and +10.0 ps before the full route that follows it | r23, sign-off | open |
 | size, structure, equivalence, crossings | signoff groups | size, structure, equiv and rtl pass on r23; crossings failed on the scan-output entry's det_ name, which r23 no longer matches, and pass with the entry fixed (`signoff run --only crossings` on r23's database) | r23, sign-off | met |
 | SLVT share | at most 25% of instances | 2.3% of r23's 143,535 instances | r23, own, `make slvt-share` | met |
