@@ -132,7 +132,8 @@ threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
 commit 002f2d9 with an empty home folder passed all 12 checks in 1,257 s
 (21 minutes), beside a full flow run on 12 threads on the same machine; the
-sign-off groups took 595 s of it. An earlier dry run of commit 1eb941a on an
+sign-off groups took 595 s of it. A second dry run, of commit 34cdaf2 beside
+a gate-level bench run, passed all 12 in 1,462 s (24 minutes). An earlier dry run of commit 1eb941a on an
 otherwise idle machine took 15 minutes, inside the 20 minutes that the
 requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
