@@ -65,8 +65,9 @@ signoff:
 	$(MAKE) --no-print-directory gds THREADS=$(THREADS)
 	CHECK_JOBS=7 tests/run_checks.sh \
 	    views "$(MAKE) --no-print-directory views THREADS=$(THREADS)" \
-	    signoff "signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR)" \
+	    signoff "signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)" \
 	    clock-report "$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef" \
+	    clock-slew "$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SLEW_SPEF=$(FLOW_DIR)/final.spef" \
 	    own-checks "$(MAKE) --no-print-directory own-checks SHIFT_DATABASE=$(FLOW_DIR)/final.odb RESET_NETLIST=$(FLOW_DIR)/final.v SLVT_DATABASE=$(FLOW_DIR)/final.odb POWER_DESIGN=$(FLOW_DIR)/final.v POWER_SPEF=$(FLOW_DIR)/final.spef" \
 	    floorplan "$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FLOW_DIR)/final.odb" \
 	    occ-pulse "$(MAKE) --no-print-directory occ-pulse OCC_DATABASE=$(FLOW_DIR)/final.odb OCC_SPEF=$(FLOW_DIR)/final.spef" \

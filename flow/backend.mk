@@ -33,6 +33,18 @@ ECO_ROUTE_END_ITERATION := 64
 ECO_CLOCK_REACH := 100
 ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_SL
 
+# Second ECO settings
+# The second round repairs on the routed wires and routes only what it
+# changes. Run r23's full ECO route moved setup by 40 ps (+19.2 to -20.3 ps);
+# a round that keeps the other wires moves far less, and these margins cover
+# the difference between its extraction and sign-off's (r23: 0.0 ps in setup,
+# 1.6 ps in hold).
+ECO2_SETUP_MARGIN := 15
+ECO2_HOLD_MARGIN := 10
+# Clock pins over this slew at SS, in ps, get a stronger driving buffer
+# (60 ps at TT read 68 ps at SS on run r23's leaf gates).
+ECO2_CLOCK_SLEW := 64
+
 # Finishing settings
 # The filler placer fills each gap with cells of its neighbours' implant, so
 # every flavour in the netlist needs its own fill.
@@ -55,7 +67,7 @@ FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/common.sdc sdc/interfaces.sdc
 
-.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route finish gds views
+.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 finish gds views
 
 # Repair hold on the restitched chains with delay cells sized from the timed shortfall
 hold: restitch
@@ -110,14 +122,24 @@ eco: route
 eco_route: eco
 	@$(STAGE) eco_route $(LOGS)/7_3_eco_route.log \
 		"$(FLOW_DIR)/7_3_eco_placed.odb $(FLOW_DIR)/7_3_eco_nets.txt flow/eco_route.tcl flow/eco_report.tcl flow/libraries.tcl $(FLOW_SDC) $(RCX_RULES)" \
-		"$(FLOW_DIR)/7_3_eco.odb" \
+		"$(FLOW_DIR)/7_3_eco.odb $(FLOW_DIR)/7_3_eco.spef" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
 		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco_route.tcl
 
-finish: eco_route
+# Repair what the ECO route left, and route only the changed nets
+eco2: eco_route
+	@$(STAGE) eco2 $(LOGS)/7_4_eco2.log \
+		"$(FLOW_DIR)/7_3_eco.odb $(FLOW_DIR)/7_3_eco.spef flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_4_eco2.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
+		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		/usr/bin/time -v $(OPENROAD) flow/eco2.tcl
+
+finish: eco2
 	@$(STAGE) finish $(LOGS)/8_finish.log \
-		"$(FLOW_DIR)/7_3_eco.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_4_eco2.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef" \
 		$(BASE_ENV) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/finish.tcl
 

@@ -1,0 +1,237 @@
+# Faial-DET second post-route ECO, on the routed database
+# The first ECO routes its repaired netlist again in full, which moves slack
+# on paths that it did not touch (run r23: setup +19.2 ps before that route,
+# -20.3 ps after it). This round repairs what is left on the routed, extracted
+# block and routes only the nets that it changes, so the other wires stay.
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(THREADS)
+read_db $results/7_3_eco.odb
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/eco_report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_DIR)/flow.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Annotate the parasitics of the ECO route stage
+# They are read from its SPEF, not extracted here, because extract_parasitics
+# drops the router's patch shapes from the wires that this round keeps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/7_3_eco.spef
+}
+# The figures of each step are added to the first ECO's summary.
+report_eco eco2_before
+
+# Remember every cell and its nets, and lock the placed ones
+set masters [dict create]
+set nets_of [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+        }
+    }
+    dict set nets_of $name $nets
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Track the edits in the global router, with the settings of the first ECO
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.45
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
+global_route -start_incremental
+
+# Strengthen clock buffers whose sinks see a slow edge
+# The limit is 60 ps at TT, which this session does not load. On run r23 the
+# six leaf-gate clock pins over it (60.1 to 64.8 ps at TT) read 68 to 74 ps
+# at SS, all on two run nets where a BUFx12 drives 20 leaf gates, so a clock
+# pin over ECO2_CLOCK_SLEW at SS (about 7% below the SS equivalent of 60 ps)
+# gets its driving buffer one size up. The new size moves those leaf gates'
+# clocks by a few ps, which the timing repair below sees.
+# Buffers by drive strength; a variant with f takes its plain size's place.
+set buffer_sizes {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24}
+set slow_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO2_CLOCK_SLEW)} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {![dict exists $slow_drivers [$driver getName]] || [dict get $slow_drivers [$driver getName]] < $slew} {
+                dict set slow_drivers [$driver getName] $slew
+            }
+        }
+    }
+}
+set db [ord::get_db]
+dict for {name slew} $slow_drivers {
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    set larger ""
+    if {[regexp {^BUFx([0-9]+)f?(_ASAP7_75t_.*)$} $master match size flavour]} {
+        foreach {strength cell} $buffer_sizes {
+            if {$strength > $size} {
+                set larger $cell$flavour
+                break
+            }
+        }
+    }
+    if {$larger eq ""} {
+        puts "eco2: clock driver $name ($master) has a sink at [format %.1f $slew] ps at SS and no larger buffer"
+        continue
+    }
+    $driver swapMaster [$db findMaster $larger]
+    puts "eco2: clock driver $name $master -> $larger, worst sink [format %.1f $slew] ps at SS"
+}
+puts "eco2: [dict size $slow_drivers] clock drivers with a sink over $::env(ECO2_CLOCK_SLEW) ps at SS"
+
+# Repair setup, then hold at both corners
+# Setup is repaired by sizing and buffering, never by removing a buffer: the
+# three delay cells on each of run r23's two setup misses were added for
+# hold, and the setup repair does not check hold when it removes one. Hold
+# repair keeps every setup slack it finds. On r23's routed database this
+# resized 8 cells (setup -20.3 to +20.7 ps at SS) and added 51 delay cells
+# and buffers (hold -3.5 to +10.0 ps at FF).
+unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
+repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -skip_buffer_removal -verbose
+report_eco eco2_repaired
+
+# Legalize new and resized cells only
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend touched $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend touched $name
+    }
+}
+if {[llength $touched]} {
+    detailed_placement -max_displacement {200 40}
+}
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# Destroy the wires of the nets whose pins changed or moved
+set eco_nets [dict create]
+foreach name $touched {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set eco_nets [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL"} {
+        foreach net_name [dict get $nets_of $name] {
+            dict set eco_nets $net_name 1
+        }
+    }
+}
+puts "eco2: [llength $touched] new or resized cells, [dict size $eco_nets] nets to route again"
+puts "eco2: destroyed the wires of [destroy_wires [dict keys $eco_nets]] nets"
+global_route -end_incremental -congestion_report_file $reports/7_4_eco2_congestion.rpt
+
+# Route the changed nets, working round DRT-1231
+# The router keeps the other wires. It can stop on a pin without an access
+# point on a net that was not touched; that net's wires are destroyed as well
+# and the router runs again.
+set drc_report $reports/7_4_eco2_drc.rpt
+set route_log $reports/7_4_eco2_route.log
+set route_options [list -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+set routed 0
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    file delete -force $route_log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
+        set routed 1
+        break
+    }
+    set log [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![llength $pins]} {
+        error "eco2: detailed route failed: $message"
+    }
+    set blocked {}
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend blocked [[$iterm getNet] getName]
+        }
+    }
+    puts "eco2: attempt $attempt stopped on DRT-1231 at [llength $blocked] pins, destroying [destroy_wires $blocked] more nets"
+}
+if {!$routed} {
+    error "eco2: detailed route still stops on DRT-1231 after 5 attempts"
+}
+
+# Repair antennas and route again
+set antenna_nets [check_antennas -report_file $reports/7_4_eco2_antennas.rpt]
+if {$antenna_nets > 0} {
+    puts "eco2: $antenna_nets nets break the antenna rules, repairing"
+    repair_antennas
+    detailed_route {*}$route_options
+    set antenna_nets [check_antennas -report_file $reports/7_4_eco2_antennas.rpt]
+}
+
+# Count router markers and open nets
+set report [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "eco2: [$net getName] has no wires"
+        }
+    }
+}
+puts "eco2: $markers router markers, $unrouted nets without wires, $antenna_nets antenna nets"
+
+# Write the database ahead of the extraction, which drops patch shapes
+write_db $results/7_4_eco2.odb
+
+# Report on the new wires
+extract_block $results/7_4_eco2.spef
+set limit_violations [report_eco eco2_routed]
+if {$limit_violations > 0} {
+    puts "eco2: WARNING $limit_violations pins still break a slew, capacitance or fanout limit,\
+        see $reports/7_3_eco_limits_eco2_routed.txt"
+}
+set report_stage 7_4_eco2
+source $::env(PROJECT_SCRIPTS)/timing_report.tcl
+
+# Fail on open nets and markers
+if {$unrouted > 0} {
+    error "eco2: $unrouted nets have no wires"
+}
+if {$markers > 0 || $antenna_nets > 0} {
+    if {$::env(ROUTE_ALLOW_MARKERS)} {
+        puts "eco2: WARNING the routed database is not clean, see $drc_report"
+    } else {
+        error "eco2: $markers router markers and $antenna_nets antenna nets left, see $drc_report"
+    }
+}
