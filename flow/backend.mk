@@ -44,6 +44,13 @@ ECO2_HOLD_MARGIN := 10
 # Clock pins over this slew at SS, in ps, get a stronger driving buffer
 # (60 ps at TT read 68 ps at SS on run r23's leaf gates).
 ECO2_CLOCK_SLEW := 64
+# Cells within this distance, in um, of a new or resized cell in its row have
+# their nets routed again too (pin access can change beside a new cell).
+ECO2_NEIGHBOUR_HALO := 0.3
+# The router's last pass in each round. On r23's database it reached its
+# last four markers in pass 3 and kept them to pass 64, so a round stops at
+# pass 20 and the markers' nets are taken up for the next.
+ECO2_ROUTE_END_ITERATION := 20
 
 # Finishing settings
 # The filler placer fills each gap with cells of its neighbours' implant, so
@@ -134,7 +141,7 @@ eco2: eco_route
 		"$(FLOW_DIR)/7_4_eco2.odb" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
 		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) \
-		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco2.tcl
 
 finish: eco2

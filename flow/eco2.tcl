@@ -149,41 +149,107 @@ foreach name [dict keys $masters] {
         }
     }
 }
-puts "eco2: [llength $touched] new or resized cells, [dict size $eco_nets] nets to route again"
+
+# Take up the wires of the touched cells' neighbours as well
+# On run r23's database the router stopped on DRT-1231 at the data pin of a
+# flop beside a new delay cell, and left three M2 shorts between new nets and
+# old wires beside new cells that it would not move. The nets of every cell
+# in the same row within ECO2_NEIGHBOUR_HALO of a new or resized cell, whose
+# pin access the new cell can change, are therefore routed again with the
+# changed nets; the markers are taken up after the route (below).
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(ECO2_NEIGHBOUR_HALO) * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets 0
+foreach name $touched {
+    set box [[$block findInst $name] getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max inst
+        if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $eco_nets [$net getName]]} {
+                dict set eco_nets [$net getName] 1
+                incr neighbour_nets
+            }
+        }
+    }
+}
+puts "eco2: [llength $touched] new or resized cells, [dict size $eco_nets] nets to route again,\
+    $neighbour_nets of them on neighbours"
 puts "eco2: destroyed the wires of [destroy_wires [dict keys $eco_nets]] nets"
 global_route -end_incremental -congestion_report_file $reports/7_4_eco2_congestion.rpt
 
-# Route the changed nets, working round DRT-1231
+# Route the changed nets
 # The router keeps the other wires. It can stop on a pin without an access
 # point on a net that was not touched; that net's wires are destroyed as well
-# and the router runs again.
+# and the router runs again. Markers that it leaves between routed nets take
+# up the wires of every net that they name, and the router runs again, up to
+# three rounds.
 set drc_report $reports/7_4_eco2_drc.rpt
 set route_log $reports/7_4_eco2_route.log
-set route_options [list -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-set routed 0
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    file delete -force $route_log
-    if {![catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
-        set routed 1
+set route_options [list -output_drc $drc_report -droute_end_iter $::env(ECO2_ROUTE_END_ITERATION) -verbose 1]
+proc route_eco {} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        file delete -force $::route_log
+        if {![catch {tee -file $::route_log [list detailed_route {*}$::route_options]} message]} {
+            return
+        }
+        set log [open $::route_log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {![llength $pins]} {
+            error "eco2: detailed route failed: $message"
+        }
+        set blocked {}
+        foreach {match pin} $pins {
+            set iterm [$::block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend blocked [[$iterm getNet] getName]
+            }
+        }
+        puts "eco2: attempt $attempt stopped on DRT-1231 at [llength $blocked] pins, destroying [destroy_wires $blocked] more nets"
+    }
+    error "eco2: detailed route still stops on DRT-1231 after 5 attempts"
+}
+proc count_markers {} {
+    set report [open $::drc_report]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend nets $name
+    }
+    return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $nets]]
+}
+for {set round 1} {1} {incr round} {
+    route_eco
+    lassign [count_markers] markers marker_nets
+    puts "eco2: route round $round leaves $markers router markers on [llength $marker_nets] nets"
+    if {$markers == 0 || $round == 3} {
         break
     }
-    set log [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {![llength $pins]} {
-        error "eco2: detailed route failed: $message"
-    }
-    set blocked {}
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [[$iterm getNet] getName]
+    set destroyed 0
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
         }
+        if {$net eq "NULL"} {
+            error "eco2: marker net $name not found"
+        }
+        incr destroyed [destroy_wires [list [$net getName]]]
     }
-    puts "eco2: attempt $attempt stopped on DRT-1231 at [llength $blocked] pins, destroying [destroy_wires $blocked] more nets"
-}
-if {!$routed} {
-    error "eco2: detailed route still stops on DRT-1231 after 5 attempts"
+    puts "eco2: destroyed the wires of $destroyed marker nets"
 }
 
 # Repair antennas and route again
@@ -196,9 +262,7 @@ if {$antenna_nets > 0} {
 }
 
 # Count router markers and open nets
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+lassign [count_markers] markers marker_nets
 set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"

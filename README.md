@@ -108,16 +108,16 @@ also need the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan check, beside `signoff run --only lock,design,bench,coverage,mutants`, the reference-model and unit tests and the OCC pulse simulation on the RTL; then the capture-exception check and the failing cases of the floorplan and capture checks |
-| `make signoff` | builds the block to its GDS (routing sessions and the post-route ECO included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side |
+| `make signoff` | builds the block to its GDS (routing sessions and both post-route ECO rounds included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report and the clock-pin slew report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side; `SIGNOFF_ARGS=--record` makes the sign-off run renew `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make bench-later-case` | shows the later-pass run failing on a manager that ignores the rule |
 | `make gate-bench GATE_NETLIST=F` | the bench on a gate-level netlist from random states and from closed clock gates; `make gate-bench-case` shows it failing |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
-| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route finish gds views` | flow stages, each saving its database or files under `build/faial_det/` |
+| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, and `eco2` repairs what that route left (setup, hold, slow clock edges) and routes only the nets it changes |
 | `make clock-report` | insertion delay, skew, gates in front of each sink and the latest path by stage for each fast domain (`CLOCK_DATABASE`, and `CLOCK_SPEF` for a routed one) |
-| `make clock-slew` | clock-pin slew at the typical corner |
+| `make clock-slew` | clock-pin slew at the typical corner (a report: it prints the count over 60 ps and the ten worst pins, and does not fail) |
 | `make clock-tree-picture` | a picture of the clk_det tree above its leaf gates |
 | `make occ-pulse` | the OCC pulse simulation on the routed netlist with SDF delays at SS and FF; `make occ-pulse-case` shows it failing |
 | `make check-capture` | the capture-mode crossing exceptions match paths and carry their reason; `make check-capture-case` shows it failing |
