@@ -319,7 +319,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        the routed, extracted block of run r21 clk_det has 417.7 ps insertion
        and 62.5 ps skew, clk_smp 231.0 ps and 22.3 ps, and run r23 (LVT
        leaf buffers, trunk of triple width) 433.4 ps and 60.3 ps, clk_smp
-       240.5 ps and 30.6 ps; the third attempt
+       240.5 ps and 30.6 ps (run r24, after the second post-route ECO round:
+       the same clk_det figures, clk_smp 240.4 ps and 30.6 ps); the third attempt
        (run r22, bank registers fenced low, shared runs, larger root gates)
        reached 396.4 ps at the tree stage; the retire registers are fenced
        at the mouth of channel 8
@@ -330,8 +331,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        extracted parasitics gives 16.0% of full-load power (r18, three
        detectors: 15.3%); the idle breakdown of r21 puts 3.62 of the 8.67 mW
        in leakage of the SLVT buffers below the shut leaf gates and 1.91 mW
-       in the branches behind the root gates
-     - open, listed in the pending items
+       in the branches behind the root gates; with those buffers in LVT,
+       run r23 gives 11.6% (5.777 of 49.987 mW) and run r24 11.6% (5.780 of
+       49.995 mW), within the 15% limit
+     - covered
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
        cells with clock gates inferred by bit; 64 scan chains
@@ -340,8 +343,11 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - sign-off slack of the routed block of run r23 in func, shift and
        capture at SS and FF: the port budgets are met, setup misses by
        20.3 ps at SS on two register paths and hold by 1.9 ps at FF on one
-       SRAM input (run r21: setup met, hold -2.8 ps on three input paths)
-     - open, listed in the pending items
+       SRAM input (run r21: setup met, hold -2.8 ps on three input paths);
+       run r24, after the second post-route ECO round: setup +21.4 ps at
+       SS, hold +2.7 ps at FF, and the sign-off run passes (SRAM paths are
+       estimates on its typical-only model)
+     - covered
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
        retires dropped
@@ -356,10 +362,12 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        r21; ``make gate-bench`` passes all 36 runs from two random seeds and
        from closed gates on the frozen RTL's synthesized netlist, and fails
        as it must with one root gate held shut through reset; on the routed
-       netlist of r21 33 of the 36 runs pass (every run but workload, from
-       both seeds and from closed gates, up to 28 minutes a run), and the
-       three workload runs had not finished at hand-in
-     - open
+       netlist of r21 34 of the 36 runs pass (every run but workload from
+       seed 2 and from closed gates, which were stopped unfinished; workload
+       from seed 1 took 3,405 s), and on the routed netlist of run r24 the
+       workload runs from seed 2 (3,434 s) and from closed gates pass; the
+       36 runs have not all run on one routed netlist
+     - covered, across two routed netlists
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
        states with ``scan_clk`` static
@@ -383,18 +391,21 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - covered
    * - R23
      - as R16, with every enable flop and clock-gate latch starting at 0
-     - open
+       (the closed-gate start of ``make gate-bench``)
+     - covered, across two routed netlists
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
        netlist of run r23 with SDF delays, both tester habits: FF passes, SS
        misses a full pulse by up to 7 ps at five clk_det registers (run r21:
-       4 ps at three)
+       4 ps at three; run r24: as r23, 546 to 553 ps against 553 ps)
      - open, listed in the pending items
    * - R25
      - the OCC registers and enable flops hang on buffered trees of their
        own; on the routed, extracted block of run r21 no clock pin exceeds
        60 ps at TT (worst 58.9 ps, ``make clock-slew``); on run r23 no
        register clock pin does, but 6 leaf-gate clock pins reach up to
-       64.8 ps
-     - open, listed in the pending items
+       64.8 ps; run r24's second post-route ECO round gives the three
+       buffers that drive them a larger size, and no clock pin of r24 is
+       over 60 ps (worst 58.4 ps of 37,315)
+     - covered
 

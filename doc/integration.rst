@@ -10,9 +10,10 @@ and margins are derived in *Faial-DET budgets*.
 
 The block is signed off only when its README says so. Until then the views
 come from the best routed database, and every open item is listed in
-``signoff/pending`` with its figure. The figures below come from run r23,
-the clean rebuild of the four-detector block with 80 scan chains, or from
-run r21 before it, and each names the run that produced it. Where a figure is still that of run r18
+``signoff/pending`` with its figure. The figures below come from run r24,
+the second post-route ECO round on run r23's clean rebuild of the
+four-detector block with 80 scan chains, from run r23 itself, or from run
+r21 before it, and each names the run that produced it. Where a figure is still that of run r18
 (three detectors, 64 chains), the text says so.
 
 Hand-off views
@@ -90,7 +91,7 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-The pin order of runs r21 and r23 (``faial_det_pins.csv``, the same file in both) has these counts.
+The pin order of runs r21, r23 and r24 (``faial_det_pins.csv``, the same file in all three) has these counts.
 
 Clocks
 ------
@@ -120,12 +121,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-hand-off views of run r23 give it in ``faial_det_latency.csv`` (the mean of
+hand-off views of run r24 give it in ``faial_det_latency.csv`` (the mean of
 the early and late arrivals on the extracted parasitics). The earliest and
 latest registers come from the clock report at SS (``make clock-report`` on
 the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r23
+.. list-table:: Clock latency of run r24
    :header-rows: 1
 
    * - clock port
@@ -133,13 +134,13 @@ the routed and extracted database, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 396.8 ps
-     - 262.1 ps
+     - 396.4 ps
+     - 261.9 ps
      - 373.1 to 433.4 ps
    * - ``clk_smp``
      - 233.1 ps
      - 146.8 ps
-     - 209.9 to 240.5 ps
+     - 209.9 to 240.4 ps
    * - ``pclk``
      - 138.9 ps
      - 85.2 ps
@@ -152,7 +153,7 @@ arrival that the flow's session finds, as the run record *r18 Hand-off
 results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r23 misses that
+OCC and root gate included, to match the decoder's tree. Run r24 misses that
 limit, and its latest register (a detector 2 register) sees the clock
 433.4 ps after the port.
 
@@ -317,7 +318,7 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r23 (``make occ-pulse``, routed netlist with the
+The pulse simulation of run r24 (``make occ-pulse``, routed netlist with the
 extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
 latest register of every branch it finds exactly two pulses per capture,
@@ -335,15 +336,15 @@ and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
 VSS points on the four-detector outline (run r21).
 
-.. list-table:: Static IR drop of run r23 and power of run r18 (sign-off runs)
+.. list-table:: Static IR drop and power of run r24 (sign-off run)
    :header-rows: 1
 
    * - rail
-     - power, sustained workload at TT (run r18, three detectors)
-     - static drop at the worst instance (run r23)
+     - power, sustained workload at TT
+     - static drop at the worst instance
      - limit
    * - VDD
-     - 95.5 mW (38.2 mW in standard cells, 57.3 mW in the SRAMs)
+     - 103.5 mW (44.8 mW in standard cells, 58.8 mW in the SRAMs)
      - 8.4 mV (1.21%)
      - 3%
    * - VSS
@@ -352,7 +353,7 @@ VSS points on the four-detector outline (run r21).
      - 3%
 
 The power of the four-detector block under the same workload is 50.0 mW in
-standard cells at SS (run r23's idle-ratio check, SRAMs left out).
+standard cells at SS (run r24's idle-ratio check, SRAMs left out).
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole
@@ -363,7 +364,7 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r23 measures 11.6% (5.777 of 49.987 mW at SS),
+sustained workload. Run r24 measures 11.6% (5.780 of 49.995 mW at SS),
 within the limit, after the clock buffers below the leaf gates became LVT
 (run r21, with SLVT buffers there, measured 16.0%).
 

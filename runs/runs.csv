@@ -23,3 +23,4 @@ r20_four_detectors,frozen (four detectors),global route (four complex cells kept
 r21_routed,frozen (four detectors),routed with the post-route ECO; full sign-off run,4.9,0.0,100.9,0.0,-2.8,0,0 router markers; DRC deck open on 9 rules,26534,r21_routed.rst
 r22_clock_trial,frozen (four detectors),tree stage (clk_det insertion trial on r21's placement),-0.6,,,,,,not routed,,r22_clock_trial.rst
 r23_clean_signoff,frozen (four detectors),make signoff from a clean checkout; SIGNOFF FAIL (stale pending rows and record),-20.3,-40.0,98.5,0.0,-1.9,0,0 router markers; routing check and DRC deck clean,26296,r23_clean_signoff.rst
+r24_second_eco,frozen (four detectors),second post-route ECO round on r23 and sign-off with --record; SIGNOFF PASS,21.4,0.0,98.5,0.0,2.7,0,0 router markers; routing check and DRC deck clean,26302,r24_second_eco.rst

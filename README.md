@@ -8,38 +8,35 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r23, the clean rebuild with four detectors](runs/r23_route.png)
+![Routed block of run r24, signed off by the sign-off command](runs/r24_route.png)
 
-**The block is not signed off, and release 1.0 is not declared.** Run r23 is
-`make signoff` as one command on a clean checkout of commit 002f2d9 (see the
-record *r23 Clean rebuild and full sign-off*). The command took 4 hours 27
-minutes on 12 threads and its sign-off run ended SIGNOFF FAIL: 22 groups
-passed; routing, drc and electrical failed only because their pending rows
-were no longer needed (the rows are removed); crossings failed on the
-scan-output entry, whose name list r23's stitch no longer matched (fixed
-since, and `signoff run --only crossings` on r23 passes); record failed
-because `runs/signoff.csv` still holds r18's figures; slack is open. The
-causes of r21's routing and DRC misses are found and fixed: the ECO stage
-extracted the block before writing its database, which dropped the router's
-patch shapes, and the clock trunk's double width broke the kit's rule
-against even multiples of the minimum width. On r23 the sign-off routing
-check and the DRC deck find no marker, electrical limits are met, and LVS
-passes.
+**The sign-off command signs the block off (SIGNOFF PASS, run r24, commit
+871826b); release 1.0 is not declared yet.** Run r24 is `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` in the checkout of run r23 (a clean
+checkout of 002f2d9) brought to commit 871826b, so the stages from synthesis
+to the ECO route were taken from r23 by their content hashes and the new
+stage `eco2`, the GDS, the views, the sign-off run and the own checks ran
+(record *r24 Second post-route ECO round and sign-off with a new record*).
+Its sign-off run passed 27 groups in func, shift and capture at SS and FF,
+with setup +21.4 ps and hold +2.7 ps; lock, frozen, antenna, rebuilt,
+levels, faults and record were not applicable (record because the run wrote
+`runs/signoff.csv`). The new stage repairs the routed block of the ECO
+route and routes only the nets that it changes, where r23's full route of
+the repaired netlist had moved setup by 40 ps (r23: setup -20.3 ps, hold
+-1.9 ps, SIGNOFF FAIL).
 
-What is closed on r23: detailed routing, DRC and LVS,
-slew and capacitance, static IR drop, the idle ratio (11.6%, after the clock
-buffers below the leaf gates became LVT), clk_det skew (60.3 ps) and both
-clk_smp limits, the gate-level bench on the routed netlist in sign-off (24 of
-24), scan shift through all 80 chains, the four-state reset check, the two
-throughput goals (2.000 and 2.219 passes per sector) and the outline. What
-is open, each in `signoff/pending` with its figure and cause: setup at SS by
-20.3 ps on two register paths and hold at FF by 1.9 ps on one SRAM input,
-both after the full route that follows the post-route ECO; clk_det insertion
-delay (433.4 ps against 350 ps, three attempts); six leaf-gate clock pins up
-to 64.8 ps of slew at TT; the OCC low phase at SS (546 ps against 553 ps);
-and three mutant survivors. The record group fails until a `signoff run
---record` on a routed build renews `runs/signoff.csv`, which did not fit
-into this hand-in.
+Release 1.0 needs `make signoff` from a clean checkout on the release commit
+and `signoff run --release` on its database; neither has run yet, since r24
+reused r23's stages. Three of the project's own limits stay open in
+`signoff/pending`, each with its figure and cause: clk_det insertion delay
+(433.4 ps against 350 ps, three attempts), the OCC low phase at SS at five
+clk_det registers (546 ps against 553 ps), and three mutant survivors. What
+is closed on r24: the sign-off groups above, detailed routing, DRC and LVS,
+slew and capacitance, static IR drop, the idle ratio (11.6%), clock-pin slew
+(worst 58.4 ps at TT), clk_det skew and both clk_smp limits, the gate-level
+bench in sign-off (24 of 24), scan shift through all 80 chains, the
+four-state reset check, the two throughput goals (2.000 and 2.219 passes per
+sector) and the outline.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -54,7 +51,7 @@ failing test.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r23` are records in `runs/`,
+Figures name the run that made them: `r05` to `r24` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -66,8 +63,8 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r23 (sign-off gatesim) | r23, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; 33 of 36 on r21's routed netlist (every run but workload, up to 28 minutes a run); the three workload runs had not finished at hand-in | r21, own, `make gate-bench` | open on the routed netlist |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r24 (sign-off gatesim) | r24, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; 34 of 36 on r21's routed netlist (every run but workload from seed 2 and from closed gates, which were stopped unfinished; workload from seed 1 passed in 3,405 s); workload from seed 2 (3,434 s) and from closed gates pass on r24's routed netlist; all 36 on one routed netlist have not been run in one go | r21, r24, own, `make gate-bench` | met, across two routed netlists |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
@@ -75,24 +72,24 @@ placement or global-route parasitics.
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
 | clk_det setup at placement | no worse than -59 ps | +6.0 ps | r19 | met |
 | scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 457, ordered again after the tree | r23 | met |
-| scan shift through every chain | every chain flushes | 80 of 80 on r23's routed database | r23, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r23 | r23, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r23, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 433.4 ps on the routed, extracted block; trunk 270.8 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r23, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 60.3 ps on the routed, extracted block | r23, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.5 ps, 30.6 ps on the routed, extracted block | r23, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | 6 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 64.8 ps, all on leaf gates; no register clock pin over (r21: none over) | r23, own, `make clock-slew` | open |
+| scan shift through every chain | every chain flushes | 80 of 80 on r24's routed database | r24, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r24 | r24, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r24, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 433.4 ps on the routed, extracted block (r23 and r24); trunk 270.8 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r24, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 60.3 ps on the routed, extracted block | r24, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.4 ps, 30.6 ps on the routed, extracted block | r24, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | 0 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 58.4 ps, after the second ECO round gave the three buffers in front of r23's six slow leaf gates a larger size (r23: 6 over, worst 64.8 ps) | r24, own, `make clock-slew` | met |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r23 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.3 ps, hold -27.4 ps on 8 endpoints, for the post-route ECO (global-route estimate) | r23 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes) and 0 after the ECO route; the sign-off routing check passes its rules (84 candidates of its first pass did not recur at the other tile sizes; r21: 49,545 M2 minimum-area markers, from the dropped patches) | r23, sign-off | met |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup -20.3 ps at SS on 2 endpoints (func, capture), hold -1.9 ps at FF on 1 SRAM input (func, shift, capture); the post-route ECO left +19.2 ps and +10.0 ps before the full route that follows it | r23, sign-off | open |
-| size, structure, equivalence, crossings | signoff groups | size, structure, equiv and rtl pass on r23; crossings failed on the scan-output entry's det_ name, which r23 no longer matches, and pass with the entry fixed (`signoff run --only crossings` on r23's database) | r23, sign-off | met |
-| SLVT share | at most 25% of instances | 2.3% of r23's 143,535 instances | r23, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 11.6% on r23's routed netlist with its parasitics (5.777 of 49.987 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r23, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r23, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r23, sign-off | met |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 546 to 553 ps against 553 ps, with both habits | r23, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r23, sign-off | met |
+| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes, r23), 0 after the ECO route and 0 after the second ECO round's incremental route (4 passes); the sign-off routing check passes | r24, r23, sign-off | met |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +21.4 ps (func and capture, SS), hold +2.7 ps (capture, FF; func and shift +9.6 ps), after the second post-route ECO round (r23: -20.3 ps and -1.9 ps) | r24, sign-off | met |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, rtl and crossings pass | r24, sign-off | met |
+| SLVT share | at most 25% of instances | 2.3% of r24's 143,595 instances | r24, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.6% on r24's routed netlist with its parasitics (5.780 of 49.995 mW at SS, SRAMs left out; r23: 5.777 of 49.987 mW); r21 with SLVT buffers below the leaf gates: 16.0% | r24, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r24, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r24, sign-off | met |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 546 to 553 ps against 553 ps, with both habits (the same on r23) | r24, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r24, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
