@@ -2,11 +2,17 @@ r24 Second post-route ECO round and sign-off with a new record
 ===============================================================
 
 Run r24 adds the stage ``eco2`` after the ECO route and runs the sign-off
-again, with ``--record``. It is ``make signoff`` in the checkout of run r23,
-brought to commit 871826b, on 12 threads::
+again, with ``--record``. It is ``make signoff`` in the checkout of run r23
+(a clean checkout of 002f2d9), on 12 threads::
 
-   git pull                      # 002f2d9 -> 871826b
+   git pull                      # 002f2d9 -> 7d30d45
    make signoff THREADS=12 SIGNOFF_ARGS=--record
+
+While ``eco2`` ran, the checkout was brought to commit 871826b, which only
+removes the slack row from ``signoff/pending`` after the stage's own report
+showed setup and hold met; the sign-off run, which started after the GDS,
+read that commit. No input of a flow stage differs between 7d30d45 and
+871826b.
 
 The stage runner redoes a stage only when the content of its inputs or its
 command changes. From synthesis to the ECO route nothing changed between

@@ -13,7 +13,8 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 **The sign-off command signs the block off (SIGNOFF PASS, run r24, commit
 871826b); release 1.0 is not declared yet.** Run r24 is `make signoff
 THREADS=12 SIGNOFF_ARGS=--record` in the checkout of run r23 (a clean
-checkout of 002f2d9) brought to commit 871826b, so the stages from synthesis
+checkout of 002f2d9) brought to commit 871826b (7d30d45 for the flow stages,
+which 871826b does not change), so the stages from synthesis
 to the ECO route were taken from r23 by their content hashes and the new
 stage `eco2`, the GDS, the views, the sign-off run and the own checks ran
 (record *r24 Second post-route ECO round and sign-off with a new record*).
