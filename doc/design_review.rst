@@ -320,7 +320,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        and 62.5 ps skew, clk_smp 231.0 ps and 22.3 ps, and run r23 (LVT
        leaf buffers, trunk of triple width) 433.4 ps and 60.3 ps, clk_smp
        240.5 ps and 30.6 ps (run r24, after the second post-route ECO round:
-       the same clk_det figures, clk_smp 240.4 ps and 30.6 ps); the third attempt
+       the same clk_det figures, clk_smp 240.4 ps and 30.6 ps; release
+       build r25: clk_det 433.2 ps and 59.3 ps, clk_smp 240.4 ps and
+       30.5 ps); the third attempt
        (run r22, bank registers fenced low, shared runs, larger root gates)
        reached 396.4 ps at the tree stage; the retire registers are fenced
        at the mouth of channel 8
@@ -332,8 +334,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        detectors: 15.3%); the idle breakdown of r21 puts 3.62 of the 8.67 mW
        in leakage of the SLVT buffers below the shut leaf gates and 1.91 mW
        in the branches behind the root gates; with those buffers in LVT,
-       run r23 gives 11.6% (5.777 of 49.987 mW) and run r24 11.6% (5.780 of
-       49.995 mW), within the 15% limit
+       run r23 gives 11.6% (5.777 of 49.987 mW), run r24 11.6% (5.780 of
+       49.995 mW) and the release build r25 11.6% (5.779 of 49.994 mW),
+       within the 15% limit
      - covered
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
@@ -345,8 +348,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        20.3 ps at SS on two register paths and hold by 1.9 ps at FF on one
        SRAM input (run r21: setup met, hold -2.8 ps on three input paths);
        run r24, after the second post-route ECO round: setup +21.4 ps at
-       SS, hold +2.7 ps at FF, and the sign-off run passes (SRAM paths are
-       estimates on its typical-only model)
+       SS, hold +2.7 ps at FF, and the sign-off run passes; the release
+       build r25 from a clean checkout: setup +15.8 ps, hold +2.9 ps, and
+       the sign-off run passes with and without the release bars (SRAM
+       paths are estimates on its typical-only model)
      - covered
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
@@ -365,9 +370,11 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        netlist of r21 34 of the 36 runs pass (every run but workload from
        seed 2 and from closed gates, which were stopped unfinished; workload
        from seed 1 took 3,405 s), and on the routed netlist of run r24 the
-       workload runs from seed 2 (3,434 s) and from closed gates pass; the
-       36 runs have not all run on one routed netlist
-     - covered, across two routed netlists
+       workload runs from seed 2 (3,434 s) and from closed gates pass, and
+       the other 34 runs pass there too (workload from seed 1 3,126 s), so
+       all 36 pass on r24's routed netlist; r25's netlist has had only the
+       sign-off gate-level simulation (24 of 24)
+     - covered on r24's routed netlist
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
        states with ``scan_clk`` static
@@ -391,13 +398,16 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
      - covered
    * - R23
      - as R16, with every enable flop and clock-gate latch starting at 0
-       (the closed-gate start of ``make gate-bench``)
-     - covered, across two routed netlists
+       (the closed-gate start of ``make gate-bench``), all 12 runs on r24's
+       routed netlist
+     - covered on r24's routed netlist
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
        netlist of run r23 with SDF delays, both tester habits: FF passes, SS
        misses a full pulse by up to 7 ps at five clk_det registers (run r21:
-       4 ps at three; run r24: as r23, 546 to 553 ps against 553 ps)
+       4 ps at three; run r24: as r23, 546 to 553 ps against 553 ps; the
+       release build r25: 547 to 552 ps), because the falling edge gains
+       44.5 ps on the rising one through the tree's buffers
      - open, listed in the pending items
    * - R25
      - the OCC registers and enable flops hang on buffered trees of their
@@ -406,6 +416,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        register clock pin does, but 6 leaf-gate clock pins reach up to
        64.8 ps; run r24's second post-route ECO round gives the three
        buffers that drive them a larger size, and no clock pin of r24 is
-       over 60 ps (worst 58.4 ps of 37,315)
-     - covered
+       over 60 ps (worst 58.4 ps of 37,315); in the release build r25 no
+       register clock pin is over 60 ps (worst 55.8 ps), but six leaf-gate
+       clock pins on one run net reach 66.4 ps, because the round enlarged
+       their driver by one step and did not measure it again
+     - covered at registers; open at six leaf gates, listed in the pending items
 

@@ -8,12 +8,15 @@ decoder, with which it exchanges LLRs and hard decisions. The ports,
 registers and protocols are specified in *Faial-DET interface*, and the sizes
 and margins are derived in *Faial-DET budgets*.
 
-The block is signed off only when its README says so. Until then the views
-come from the best routed database, and every open item is listed in
-``signoff/pending`` with its figure. The figures below come from run r24,
-the second post-route ECO round on run r23's clean rebuild of the
-four-detector block with 80 scan chains, from run r23 itself, or from run
-r21 before it, and each names the run that produced it. Where a figure is still that of run r18
+These notes describe release 1.0, which the sign-off command signs off
+with and without its release bars. The project's own items that it still
+misses are listed in ``signoff/pending`` with their figures, and the ones
+that concern you are repeated below (the ``clk_det`` insertion delay and
+the OCC pulse at SS). The figures come from run r25, the release build
+(``make signoff`` from a clean checkout of the release commit, with both
+post-route ECO rounds) of the four-detector block with 80 scan chains, or
+from runs r23, r24 and r21 before it, and each names the run that produced
+it. Where a figure is still that of run r18
 (three detectors, 64 chains), the text says so.
 
 Hand-off views
@@ -91,7 +94,7 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-The pin order of runs r21, r23 and r24 (``faial_det_pins.csv``, the same file in all three) has these counts.
+The pin order of runs r21, r23, r24 and r25 (``faial_det_pins.csv``, the same file in all four) has these counts.
 
 Clocks
 ------
@@ -121,12 +124,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-hand-off views of run r24 give it in ``faial_det_latency.csv`` (the mean of
+hand-off views of run r25 give it in ``faial_det_latency.csv`` (the mean of
 the early and late arrivals on the extracted parasitics). The earliest and
 latest registers come from the clock report at SS (``make clock-report`` on
 the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r24
+.. list-table:: Clock latency of run r25
    :header-rows: 1
 
    * - clock port
@@ -134,16 +137,16 @@ the routed and extracted database, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 396.4 ps
-     - 261.9 ps
-     - 373.1 to 433.4 ps
+     - 396.5 ps
+     - 262.0 ps
+     - 373.9 to 433.2 ps
    * - ``clk_smp``
      - 233.1 ps
      - 146.8 ps
      - 209.9 to 240.4 ps
    * - ``pclk``
      - 138.9 ps
-     - 85.2 ps
+     - 85.3 ps
      -
 
 The views do not list ``scan_clk``. Run r18 measured its mean in shift at
@@ -153,9 +156,9 @@ arrival that the flow's session finds, as the run record *r18 Hand-off
 results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r24 misses that
+OCC and root gate included, to match the decoder's tree. Run r25 misses that
 limit, and its latest register (a detector 2 register) sees the clock
-433.4 ps after the port.
+433.2 ps after the port.
 
 Port timing
 -----------
@@ -318,15 +321,19 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r24 (``make occ-pulse``, routed netlist with the
+The pulse simulation of run r25 (``make occ-pulse``, routed netlist with the
 extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
 latest register of every branch it finds exactly two pulses per capture,
 their rising edges one period apart. At FF every phase is full with both
 habits. At SS five clk_det registers (in the four detectors and in the
-retire unit) see low phases of 546 to 553 ps, rounded, against the 553 ps that a full
+retire unit) see low phases of 547 to 552 ps, rounded, against the 553 ps that a full
 pulse needs, because the tree delays their falling edge more than their
-rising edge, and the specification's pulse limit is not met there.
+rising edge, and the specification's pulse limit is not met there. Along
+the path to the worst of them, the slow-corner falling edge arrives 44.5 ps
+later than the rising edge after the 16 buffers and gates of the tree
+(each stage adds 1 to 4 ps, run r24's database), so a tree whose repeaters
+come in inverter pairs would cancel most of it.
 
 Power
 -----
@@ -336,7 +343,7 @@ and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
 VSS points on the four-detector outline (run r21).
 
-.. list-table:: Static IR drop and power of run r24 (sign-off run)
+.. list-table:: Static IR drop and power of run r25 (sign-off run)
    :header-rows: 1
 
    * - rail
@@ -353,7 +360,7 @@ VSS points on the four-detector outline (run r21).
      - 3%
 
 The power of the four-detector block under the same workload is 50.0 mW in
-standard cells at SS (run r24's idle-ratio check, SRAMs left out).
+standard cells at SS (run r25's idle-ratio check, SRAMs left out).
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole
@@ -364,7 +371,7 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r24 measures 11.6% (5.780 of 49.995 mW at SS),
+sustained workload. Run r25 measures 11.6% (5.779 of 49.994 mW at SS),
 within the limit, after the clock buffers below the leaf gates became LVT
 (run r21, with SLVT buffers there, measured 16.0%).
 

@@ -8,36 +8,33 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r24, signed off by the sign-off command](runs/r24_route.png)
+![Routed block of release 1.0 (run r25)](runs/r25_route.png)
 
-**The sign-off command signs the block off (SIGNOFF PASS, run r24, commit
-871826b); release 1.0 is not declared yet.** Run r24 is `make signoff
-THREADS=12 SIGNOFF_ARGS=--record` in the checkout of run r23 (a clean
-checkout of 002f2d9) brought to commit 871826b (7d30d45 for the flow stages,
-which 871826b does not change), so the stages from synthesis
-to the ECO route were taken from r23 by their content hashes and the new
-stage `eco2`, the GDS, the views, the sign-off run and the own checks ran
-(record *r24 Second post-route ECO round and sign-off with a new record*).
-Its sign-off run passed 27 groups in func, shift and capture at SS and FF,
-with setup +21.4 ps and hold +2.7 ps; lock, frozen, antenna, rebuilt,
-levels, faults and record were not applicable (record because the run wrote
-`runs/signoff.csv`). The new stage repairs the routed block of the ECO
-route and routes only the nets that it changes, where r23's full route of
-the repaired netlist had moved setup by 40 ps (r23: setup -20.3 ps, hold
--1.9 ps, SIGNOFF FAIL).
+**Release 1.0 is commit 59bfd79, and the sign-off command signs it off.**
+Run r25 is `make signoff THREADS=12` in a clean clone of that commit with
+an empty build folder, followed by `signoff run signoff/faial_det.toml
+--release` on the database that it built (record *r25 Release build from a
+clean checkout and the release sign-off*). Both sign-off runs end SIGNOFF
+PASS with 28 groups passed in func, shift and capture at SS and FF, setup
++15.8 ps and hold +2.9 ps, and every figure within 2% of `runs/signoff.csv`;
+lock, frozen, antenna, rebuilt, levels and faults were not applicable (lock
+because the clone has no locked copy beside it; the lock group passes in the
+working checkout). The figures in the table below are those of r25 unless a
+row names another run.
 
-Release 1.0 needs `make signoff` from a clean checkout on the release commit
-and `signoff run --release` on its database; neither has run yet, since r24
-reused r23's stages. Three of the project's own limits stay open in
-`signoff/pending`, each with its figure and cause: clk_det insertion delay
-(433.4 ps against 350 ps, three attempts), the OCC low phase at SS at five
-clk_det registers (546 ps against 553 ps), and three mutant survivors. What
-is closed on r24: the sign-off groups above, detailed routing, DRC and LVS,
-slew and capacitance, static IR drop, the idle ratio (11.6%), clock-pin slew
-(worst 58.4 ps at TT), clk_det skew and both clk_smp limits, the gate-level
-bench in sign-off (24 of 24), scan shift through all 80 chains, the
-four-state reset check, the two throughput goals (2.000 and 2.219 passes per
-sector) and the outline.
+The release is signed off by the sign-off command, but it does not meet
+every limit of the specification. Four of the project's own items stay open
+in `signoff/pending`, each with its figure and cause: clk_det insertion delay
+(433.2 ps against 350 ps, three attempts), the OCC low phase at SS at five
+clk_det registers (547 to 552 ps against 553 ps), six leaf-gate clock pins
+over 60 ps at TT (worst 66.4 ps; every register and SRAM clock pin is within
+60 ps), and the mutant survivors (three, and at the release bar a fourth
+that only the gate-level simulation catches). What is closed on r25: the
+sign-off groups above, detailed routing, DRC and LVS, slew and capacitance,
+static IR drop, the idle ratio (11.6%), clk_det skew and both clk_smp
+limits, the gate-level bench in sign-off (24 of 24), scan shift through all
+80 chains, the four-state reset check, the two throughput goals (2.000 and
+2.219 passes per sector) and the outline.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -52,7 +49,7 @@ failing test.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r24` are records in `runs/`,
+Figures name the run that made them: `r05` to `r25` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -64,33 +61,33 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r24 (sign-off gatesim) | r24, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the frozen RTL's synthesized netlist; 34 of 36 on r21's routed netlist (every run but workload from seed 2 and from closed gates, which were stopped unfinished; workload from seed 1 passed in 3,405 s); workload from seed 2 (3,434 s) and from closed gates pass on r24's routed netlist; all 36 on one routed netlist have not been run in one go | r21, r24, own, `make gate-bench` | met, across two routed netlists |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | met |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r25 (sign-off gatesim) | r25, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on r24's routed netlist, and 36 of 36 on the frozen RTL's synthesized netlist; not run on r25's netlist, which differs from r24's in its hold and ECO cells, beyond the sign-off gate-level simulation | r24, r25, own, `make gate-bench` | met on r24's netlist |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 with the gate-level simulation; 27 of 30 and 19 of 20 by the RTL bench alone, which binds at the release bar (85% and 70%) | r25, sign-off, release run | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 131,208 cells with ABC buffers (r20, with four complex cells kept out: 136,757) | r19 | within the bar |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
 | clk_det setup at placement | no worse than -59 ps | +6.0 ps | r19 | met |
 | scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 457, ordered again after the tree | r23 | met |
-| scan shift through every chain | every chain flushes | 80 of 80 on r24's routed database | r24, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r24 | r24, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r24, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 433.4 ps on the routed, extracted block (r23 and r24); trunk 270.8 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r24, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 60.3 ps on the routed, extracted block | r24, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.4 ps, 30.6 ps on the routed, extracted block | r24, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | 0 of 37,315 clock pins over 60 ps at TT on the routed, extracted block, worst 58.4 ps, after the second ECO round gave the three buffers in front of r23's six slow leaf gates a larger size (r23: 6 over, worst 64.8 ps) | r24, own, `make clock-slew` | met |
+| scan shift through every chain | every chain flushes | 80 of 80 on r25's routed database | r25, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r25 | r25, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r25, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 433.2 ps on the routed, extracted block (r23 and r24: 433.4 ps); trunk 272.0 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r25, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 59.3 ps on the routed, extracted block | r25, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.4 ps, 30.5 ps on the routed, extracted block | r25, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | register clock pins: 0 of 35,907 over 60 ps, worst 55.8 ps (sign-off clocks group); every clock pin, SRAMs and gates included: 6 of 37,315 over 60 ps, worst 66.4 ps, six leaf gates on one run net whose driver the second ECO round enlarged by one step too few (r24: 0 over, worst 58.4 ps) | r25, sign-off, own, `make clock-slew` | met at registers and SRAMs; open at six leaf gates |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r23 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.3 ps, hold -27.4 ps on 8 endpoints, for the post-route ECO (global-route estimate) | r23 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after 7 passes (33 minutes, r23), 0 after the ECO route and 0 after the second ECO round's incremental route (4 passes); the sign-off routing check passes | r24, r23, sign-off | met |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +21.4 ps (func and capture, SS), hold +2.7 ps (capture, FF; func and shift +9.6 ps), after the second post-route ECO round (r23: -20.3 ps and -1.9 ps) | r24, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, rtl and crossings pass | r24, sign-off | met |
-| SLVT share | at most 25% of instances | 2.3% of r24's 143,595 instances | r24, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 11.6% on r24's routed netlist with its parasitics (5.780 of 49.995 mW at SS, SRAMs left out; r23: 5.777 of 49.987 mW); r21 with SLVT buffers below the leaf gates: 16.0% | r24, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r24, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r24, sign-off | met |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 546 to 553 ps against 553 ps, with both habits (the same on r23) | r24, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r24, sign-off | met |
+| detailed routing | no violation | the router leaves 0 markers after 7 passes (25 minutes), 0 after the ECO route and 0 after the second ECO round's incremental route (6 passes); the sign-off routing check passes | r25, sign-off | met |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +15.8 ps (func and capture, SS), hold +2.9 ps (capture, FF; func and shift +9.3 ps), after the second post-route ECO round (r24: +21.4 ps and +2.7 ps) | r25, sign-off | met |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, rtl and crossings pass | r25, sign-off | met |
+| SLVT share | at most 25% of instances | 2.3% of r25's 143,593 instances | r25, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.6% on r25's routed netlist with its parasitics (5.779 of 49.994 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r25, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r25, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r25, sign-off | met |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 547 to 552 ps against 553 ps, with both habits (r23 and r24: 546 to 553 ps), because the tree delays the falling edge by 44.5 ps more than the rising one | r25, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r25, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
