@@ -125,12 +125,10 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit fc6f1ff with an empty home folder, on an otherwise idle machine,
-passed all 12 checks in 1,164 s (19 minutes), inside the 20 minutes that the
-requirements aim at. One of commit d460105 passed all 12 in 1,510 s beside
-the flow's second ECO stage. The commits after fc6f1ff change documents,
-run records and the text of pending rows only, and the lock group passes on
-them. Make `build/` a link to a cache
+commit 364ac8e (the release record) with an empty home folder passed all 12
+checks in 1,401 s (23 minutes), on a machine with a side job running; one
+of commit fc6f1ff on an idle machine took 1,164 s (19 minutes), inside the
+20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
 
