@@ -201,10 +201,11 @@ Resets
 
 Each domain has its own active-low reset (``rst_det_n``, ``rst_smp_n``,
 ``rst_apb_n``). A reset is asserted asynchronously and must be held for at
-least four cycles of its own clock with that clock running. It is released
-inside the block through a two-stage synchronizer. The ports keep behaving as
-in reset for a few cycles after the release, as *Faial-DET interface*
-states.
+least four cycles of its own clock with that clock running, and it is
+released inside the block through a two-stage synchronizer. ``rst_det_n``
+must also be held for at least two ``clk_smp`` cycles, with ``clk_smp``
+running. The ports keep behaving as in reset for a few cycles after the
+release, as *Faial-DET interface* states.
 
 At power-up, assert all three resets with their clocks running, with
 ``test_mode`` at 0 and no edge on ``scan_clk``. The block's clock gates are
@@ -306,10 +307,14 @@ Each pattern moves through these steps:
    ``scan_clk`` at once and clears its capture state, so no functional edge
    reaches a register while the chains shift.
 #. Shift the chains with ``scan_clk``.
-#. Lower ``scan_en`` while ``scan_clk`` is low, with ``clk_det`` and
-   ``clk_smp`` running at their functional periods. You may hold ``scan_clk``
-   low or keep it running: neither reaches a register while ``scan_en`` is
-   low.
+#. Lower ``scan_en`` while ``scan_clk`` is low. The functional clocks may be
+   stopped or running while ``test_mode`` changes and while ``scan_en``
+   rises. They must run at their functional periods from at least one cycle
+   before ``scan_en`` falls until the capture pulses have been given. While
+   ``scan_en`` is low, ``scan_clk`` reaches only the pclk domain, and each of
+   its rising edges is a capture edge of that domain's chain. Give it exactly
+   the pulses that your patterns expect, or hold it low to leave that chain
+   uncaptured.
 #. Keep ``scan_en`` low for at least ten cycles of the slower functional
    clock. Each controller synchronizes the fall, waits a few cycles of its
    own clock and gives its domain exactly two pulses at its functional

@@ -159,8 +159,10 @@ static. In test mode ``scan_en`` may change only while ``scan_clk`` is low,
 and after it falls it must stay low for at least ten cycles of the slower
 functional clock, so that each on-chip clock controller can give its two
 capture pulses. The functional clocks may be stopped or running while
-``test_mode`` and ``scan_en`` change. The block starts its functional clocks whatever state its flip-flops
-power up in, without any edge on ``scan_clk``.
+``test_mode`` changes and while ``scan_en`` rises. They must run at their
+functional periods from at least one cycle before ``scan_en`` falls until the
+capture pulses have been given. The block starts its functional clocks
+whatever state its flip-flops power up in, without any edge on ``scan_clk``.
 
 Samples
 -------
@@ -168,9 +170,10 @@ Samples
 A sector starts with a pair that has ``smp_valid`` and ``smp_start`` high.
 ``smp_start`` without ``smp_valid`` is ignored. The sector ends after
 ``3 * 6 * L`` pairs, where ``L`` is the value of ``SECTOR_LEN`` when the
-first pair arrived. Pairs need not arrive in consecutive cycles. The sample
-bus cannot be stalled, and every pair of a sector is stored provided that
-``clk_smp`` is no faster than 750 MHz and the clk_det domain is out of reset.
+sector is granted its slot, so change ``SECTOR_LEN`` only between sectors.
+Pairs need not arrive in consecutive cycles. The sample bus cannot be
+stalled, and every pair of a sector is stored provided that ``clk_smp`` is no
+faster than 750 MHz and the clk_det domain is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +197,11 @@ with the error bit set, and counted in ``SECTORS_TRUNCATED``.
 
 Ingress packs three pairs into a word before it reaches the clk_det domain,
 so up to two dropped pairs are counted only when the next start or reset
-flushes the partly filled word. For the same reason a start that is followed
-by fewer than three pairs before ``rst_smp_n`` is asserted can be lost with
-them. Such a sector is neither counted in ``SECTORS_STARTED`` nor retired.
+flushes the partly filled word. A start can be lost with its pairs when
+``rst_smp_n`` is asserted less than three ``clk_smp`` cycles after the
+sector's third pair. Such a sector is neither counted in ``SECTORS_STARTED``
+nor retired. A sector whose last pair came less than three ``clk_smp`` cycles
+before ``rst_smp_n`` is asserted can be truncated.
 
 Decoder ports
 -------------
@@ -217,7 +222,8 @@ replaces LLR word ``i`` of the sector as the a-priori input of the next pass.
 Word ``v`` of ``dec_hd`` holds the decisions of user bits ``32v`` to
 ``32v+31``, bit ``j`` for user bit ``32v+j``.
 
-The decoder may hold several jobs with different tags. A tag is never reused
+The decoder may hold several jobs with different tags. Streams of different
+jobs may be interleaved word by word on one port. A tag is never reused
 by the block until both return streams of its previous job have ended. A
 sector takes the lowest-numbered free tag when its first job is issued and
 keeps it until it retires, so the tag values that a decoder sees depend on
@@ -272,7 +278,7 @@ A sector is detected, then decoded, and this repeats until the decoder reports
 convergence or the pass count reaches ``PASS_LIMIT``. The sector is then
 retired with the decisions of its last job. Its slot is free once the retire
 entry is queued, and its hard-decision region once the retire stream has
-ended.
+ended and no job under its tag is outstanding.
 
 While sectors keep arriving, a later pass is started only where its decoder
 job is expected to be read out before the sector is forced out (the rule is
@@ -323,13 +329,14 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage synchronizer. A reset must be held for at least four
-cycles of its own clock, with that clock running. Because of the
-synchronizers, a port keeps behaving as in reset for a few cycles after the
-reset port is released: a sample pair within four ``clk_smp`` cycles of the
+cycles of its own clock, with that clock running. ``rst_det_n`` must also be
+held for at least two ``clk_smp`` cycles, with ``clk_smp`` running. Because
+of the synchronizers, a port keeps behaving as in reset for a few cycles after
+the reset port is released: a sample pair within four ``clk_smp`` cycles of the
 release of ``rst_smp_n`` may be dropped, an APB transfer that starts within
 eight ``pclk`` cycles of the release of ``rst_det_n`` or ``rst_apb_n`` may
 complete with ``apb_pslverr``, and ``dec_wr_ready`` and ``dec_hd_ready`` rise
-within two ``clk_det`` cycles of the release of ``rst_det_n``.
+within three ``clk_det`` cycles of the release of ``rst_det_n``.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +345,10 @@ within two ``clk_det`` cycles of the release of ``rst_det_n``.
      - what it does
    * - ``rst_det_n``
      - clears every sector, job, region and counter and the registers. All
-       streams stop at once: ``dec_rd_valid`` and ``ret_valid`` are low and
-       ``dec_wr_ready`` and ``dec_hd_ready`` are low while it is asserted.
+       streams stop from the first ``clk_det`` edge after its assertion (at
+       power-up, within the four cycles that it is held). ``dec_rd_valid``,
+       ``ret_valid``, ``dec_wr_ready`` and ``dec_hd_ready`` then stay low
+       while it is asserted.
        A ``dec_rd`` or ``ret`` stream cut by the reset is never completed,
        and the decoder and retire receivers must drop their own state for
        the block with this reset (see *Faial-DET integration notes*). Sample pairs are
@@ -349,7 +358,8 @@ within two ``clk_det`` cycles of the release of ``rst_det_n``.
        truncated. Pairs are dropped until the next start after release.
    * - ``rst_apb_n``
      - clears the APB interface only. Transfers complete at once with
-       ``apb_pslverr`` while it is asserted.
+       ``apb_pslverr`` while it is asserted. A write under way when it is
+       asserted may or may not take effect.
 
 APB
 ---
@@ -359,8 +369,9 @@ lives in the clk_det domain and is reached through a handshake, so a transfer
 takes a few ``pclk`` cycles. A transfer to a register of the clk_det domain
 while ``rst_det_n`` is asserted, or while that reset is still being
 synchronized, completes with ``apb_pslverr`` and has no effect. So does a
-transfer to an unmapped address, a write of an illegal value, and a write to a
-read-only register. ``apb_prdata`` is 0 when ``apb_pslverr`` is set.
+transfer to an address that is not in the map, an unaligned one included. So
+do a write of an illegal value and a write to a read-only register.
+``apb_prdata`` is 0 when ``apb_pslverr`` is set.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -379,9 +390,10 @@ read-only register. ``apb_prdata`` is 0 when ``apb_pslverr`` is set.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - bit 0 idle (no sector in flight), bits 3..1 slot resident, bits 7..4
-       detector busy, bits 11..8 retire queue entries, bits 15..12 region in
-       use
+     - bit 0 idle, bits 3..1 slot resident, bits 7..4 detector busy, bits
+       11..8 retire queue entries, bits 15..12 region in use. Bit 0 is 1 when
+       no slot is resident, no retire entry is held and no region is in use.
+       For example, it reads 0 while retire headers wait in the queue.
    * - 0x010
      - ``SECTOR_LEN``
      - RW
@@ -463,13 +475,14 @@ read-only register. ``apb_prdata`` is 0 when ``apb_pslverr`` is set.
      - WO
      - 
      - writing 1 to bit 0 clears the counters, ``PASS_CYCLES_MAX`` and
-       ``BUSY_MAX``
+       ``BUSY_MAX``. The other bits are ignored, and a write with bit 0 at 0
+       does nothing.
 
 Bits of ``LLR_SCALE`` and ``TAP0`` to ``TAP3`` outside their fields are
 ignored on writes and read as 0. A read of ``CLEAR`` returns 0 without an
-error. Counters are 32 bits wide and wrap. A register written while a sector is in
-flight affects only sectors that start afterwards, because each sector copies
-the lengths, taps and scaling when it starts.
+error. Counters are 32 bits wide and wrap. A register written while a sector
+is in flight affects only sectors that are granted a slot afterwards, because
+each sector copies the lengths, taps and scaling when it is granted its slot.
 
 Concurrent requests
 -------------------

@@ -108,7 +108,8 @@ implement them as stated here.
        is judged on the count before a pop of the same cycle.
    * - region release
      - A region is free when it has no resident owner, no outstanding job, no
-       parked sector and no queued or streaming retire. Nothing else frees it.
+       parked sector and no queued or streaming retire with decisions.
+       Nothing else frees it.
    * - late detector done
      - ``job_id`` is the slot and a two-bit count of the jobs given to that
        detector. A done that matches none of the two jobs the manager holds

@@ -221,12 +221,13 @@ complete when both ``dec_wr_last`` and ``dec_hd_last`` have arrived for its
 tag. The sector is then retired if the decoder converged or the pass count
 has reached its ``PASS_LIMIT``, and otherwise waits for its next pass.
 
-A region is freed when its sector's retire stream has ended, or its sector was
-dropped, and no job under its tag is outstanding. A new sector takes the
-lowest-numbered free slot, and a first decoder job the lowest-numbered free
-region. A job at the head of the decoder queue that waits for a region holds
-the jobs behind it. A retire entry counts against the queue of eight until
-its stream has ended.
+A region is freed once no job under its tag is outstanding and its sector has
+left its slot: at the end of its retire stream when decisions follow the
+header, and at once when it retires with a header alone or is dropped. A new
+sector takes the lowest-numbered free slot, and a first decoder job the
+lowest-numbered free region. A job at the head of the decoder queue that
+waits for a region holds the jobs behind it. A retire entry counts against
+the queue of eight until its stream has ended.
 
 Later passes
 ~~~~~~~~~~~~

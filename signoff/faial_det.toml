@@ -132,7 +132,7 @@ from = ["u_rst_det_sync.stage2"]
 to = ["u_det_rst_sync.stage1", "u_apb_regs.completer.det_rst_sync.stage1"]
 stages = 2
 modes = ["func"]
-reason = "The synchronized clk_det reset is a level. It resets ingress with the FIFO in clk_smp, and refuses APB transfers in pclk."
+reason = "The synchronized clk_det reset is a level held for at least two clk_smp cycles, because rst_det_n must be held that long with clk_smp running. It resets ingress with the FIFO in clk_smp, and refuses APB transfers in pclk."
 
 # Sample FIFO words
 [[crossing]]
