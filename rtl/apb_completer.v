@@ -109,8 +109,11 @@ assign id_read = (index == 5'd0) & ~refused;
 assign link_free = ~request & ~ack_seen;
 assign start = (state == IDLE) & apb_psel;
 assign issue = ((start & ~refused & ~id_read) | (state == WAIT_LINK)) & ~det_rst_seen & link_free & ~prst;
+// A request once issued is answered only by its acknowledgement, which
+// carries the register file's own verdict on the reset. The register file
+// answers a request that it holds in reset with an error.
 assign respond_link = (state == WAIT_ACK) & ack_seen;
-assign respond_reset = ((start & ~refused & ~id_read) | (state == WAIT_LINK) | (state == WAIT_ACK)) & det_rst_seen & ~respond_link;
+assign respond_reset = ((start & ~refused & ~id_read) | (state == WAIT_LINK)) & det_rst_seen;
 
 // The response stays up until the access phase takes it.
 assign complete = (state == RESPOND) & (apb_penable | ~apb_psel);

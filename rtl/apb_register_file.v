@@ -18,13 +18,13 @@ module apb_register_file (
     output reg  [1:0]  cfg_apri_shift,
     output reg  [2:0]  cfg_ext_shift,
 
-    input  wire        ev_started,
+    input  wire [6:0]  ev_started,
     input  wire        ev_retired,
     input  wire        ev_pass,
     input  wire        ev_converged,
     input  wire        ev_evicted,
-    input  wire        ev_truncated,
-    input  wire        ev_retire_dropped,
+    input  wire [6:0]  ev_truncated,
+    input  wire [6:0]  ev_retire_dropped,
     input  wire [1:0]  ev_pairs_dropped,
     input  wire [15:0] pass_cycles,
     input  wire [2:0]  busy_count,
@@ -68,11 +68,12 @@ sync_2ff #(.WIDTH(1)) request_sync (
     .q   (request_synced)
 );
 
-// A request already up when the reset ends was raised before or during the
-// reset. Refuse it, so that a stale transfer never reaches a register.
-assign request_open = request_synced & ~acknowledge & ~access_due & ~rst;
-assign capture = request_open & request_seen_low;
-assign reject = request_open & ~request_seen_low;
+// A request seen in reset, or already up when the reset ends, was raised
+// before or during the reset. Refuse it, so that a stale transfer never
+// reaches a register, and so that the completer always gets its answer here.
+assign request_open = request_synced & ~acknowledge & ~access_due;
+assign capture = request_open & request_seen_low & ~rst;
+assign reject = request_open & (~request_seen_low | rst);
 
 always @(posedge clk) begin
     if (rst) begin
@@ -100,10 +101,10 @@ always @(posedge clk) begin
 end
 
 // Acknowledge the request
+// The acknowledge is not reset, so that a request held in reset is still
+// answered. It falls only after the request has.
 always @(posedge clk) begin
-    if (rst) begin
-        acknowledge <= 1'b0;
-    end else if (access_due | reject) begin
+    if (access_due | reject) begin
         acknowledge <= 1'b1;
     end else if (~request_synced) begin
         acknowledge <= 1'b0;
@@ -208,8 +209,8 @@ end
 always @(posedge clk) begin
     if (rst | clear) begin
         sectors_started <= 32'd0;
-    end else if (ev_started) begin
-        sectors_started <= sectors_started + 32'd1;
+    end else if (ev_started != 7'd0) begin
+        sectors_started <= sectors_started + {25'd0, ev_started};
     end
 end
 
@@ -248,16 +249,16 @@ end
 always @(posedge clk) begin
     if (rst | clear) begin
         sectors_truncated <= 32'd0;
-    end else if (ev_truncated) begin
-        sectors_truncated <= sectors_truncated + 32'd1;
+    end else if (ev_truncated != 7'd0) begin
+        sectors_truncated <= sectors_truncated + {25'd0, ev_truncated};
     end
 end
 
 always @(posedge clk) begin
     if (rst | clear) begin
         retires_dropped <= 32'd0;
-    end else if (ev_retire_dropped) begin
-        retires_dropped <= retires_dropped + 32'd1;
+    end else if (ev_retire_dropped != 7'd0) begin
+        retires_dropped <= retires_dropped + {25'd0, ev_retire_dropped};
     end
 end
 

@@ -21,13 +21,13 @@ module apb_regs (
     output wire [1:0]  cfg_apri_shift,
     output wire [2:0]  cfg_ext_shift,
 
-    input  wire        ev_started,
+    input  wire [6:0]  ev_started,
     input  wire        ev_retired,
     input  wire        ev_pass,
     input  wire        ev_converged,
     input  wire        ev_evicted,
-    input  wire        ev_truncated,
-    input  wire        ev_retire_dropped,
+    input  wire [6:0]  ev_truncated,
+    input  wire [6:0]  ev_retire_dropped,
     input  wire [1:0]  ev_pairs_dropped,  // pairs dropped this cycle, 0..3
     input  wire [15:0] pass_cycles,       // with ev_pass
     input  wire [2:0]  busy_count,

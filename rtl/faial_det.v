@@ -88,6 +88,9 @@ module faial_det #(
     wire                           writer_fifo_valid;
     wire [38:0]                    writer_fifo_data;
     wire                           writer_fifo_ready;
+    wire                           writer_fifo_mark_ahead;
+    wire                           trunc_valid;
+    wire [5:0]                     trunc_count;
     wire                           smp_rst_in_det;
     wire                           start_valid;
     wire                           start_ready;
@@ -108,13 +111,13 @@ module faial_det #(
     wire [23:0]                    cfg_taps;
     wire [1:0]                     cfg_apri_shift;
     wire [2:0]                     cfg_ext_shift;
-    wire                           ev_started;
+    wire [6:0]                     ev_started;
     wire                           ev_retired;
     wire                           ev_pass;
     wire                           ev_converged;
     wire                           ev_evicted;
-    wire                           ev_truncated;
-    wire                           ev_retire_dropped;
+    wire [6:0]                     ev_truncated;
+    wire [6:0]                     ev_retire_dropped;
     wire [15:0]                    pass_cycles;
     wire [2:0]                     busy_count;
     wire [15:0]                    status;
@@ -351,6 +354,7 @@ module faial_det #(
         .rd_valid     (writer_fifo_valid),
         .rd_data      (writer_fifo_data),
         .rd_ready     (writer_fifo_ready),
+        .rd_mark_ahead (writer_fifo_mark_ahead),
         .rd_other_rst (smp_rst_in_det)
     );
 
@@ -360,6 +364,7 @@ module faial_det #(
         .fifo_valid     (writer_fifo_valid),
         .fifo_data      (writer_fifo_data),
         .fifo_ready     (writer_fifo_ready),
+        .fifo_mark_ahead (writer_fifo_mark_ahead),
         .smp_rst        (smp_rst_in_det),
         .cfg_sector_len (cfg_sector_len),
         .start_valid    (start_valid),
@@ -368,6 +373,8 @@ module faial_det #(
         .close_valid    (close_valid),
         .close_slot     (close_slot),
         .close_words    (close_words),
+        .trunc_valid    (trunc_valid),
+        .trunc_count    (trunc_count),
         .slot_stored    (slot_stored),
         .pairs_dropped  (pairs_dropped),
         .req_valid      (writer_req_valid),
@@ -436,6 +443,8 @@ module faial_det #(
         .close_valid       (close_valid),
         .close_slot        (close_slot),
         .close_words       (close_words),
+        .trunc_valid       (trunc_valid),
+        .trunc_count       (trunc_count),
         .slot_stored       (slot_stored),
         .job_valid         (job_valid),
         .job_ready         (job_ready),

@@ -11,24 +11,30 @@ module sample_fifo (
     output wire        rd_valid,
     output wire [38:0] rd_data,
     input  wire        rd_ready,
+    output wire        rd_mark_ahead,   // a start or partial word behind the head
     output wire        rd_other_rst     // clk_smp reset seen in clk_det
 );
 
-    reg  [38:0] memory [0:15];
+    // The FIFO is 32 words deep so that the words of a sector that waits for
+    // its slot fit while the sector manager grants the slots of earlier ones.
+    reg  [38:0] memory [0:31];
 
-    reg  [4:0]  wr_binary;
-    reg  [4:0]  wr_gray;
-    wire [4:0]  wr_binary_next;
-    wire [4:0]  rd_gray_seen;
+    reg  [5:0]  wr_binary;
+    reg  [5:0]  wr_gray;
+    wire [5:0]  wr_binary_next;
+    wire [5:0]  rd_gray_seen;
     wire        clear_request_seen;
     reg         wr_wait;
     wire        wr_hold;
     wire        wr_accept;
 
-    reg  [4:0]  rd_binary;
-    reg  [4:0]  rd_gray;
-    wire [4:0]  rd_binary_next;
-    wire [4:0]  wr_gray_seen;
+    reg  [5:0]  rd_binary;
+    reg  [5:0]  rd_gray;
+    wire [5:0]  rd_binary_next;
+    wire [5:0]  wr_gray_seen;
+    wire [5:0]  wr_binary_seen;
+    wire [5:0]  held;
+    reg  [31:0] mark_ahead;
     wire        wr_rst_seen;
     wire        clear_done_seen;
     reg         clear_request;
@@ -53,7 +59,7 @@ module sample_fifo (
     );
 
     sync_2ff #(
-        .WIDTH (5)
+        .WIDTH (6)
     ) u_wr_gray_sync (
         .clk (rd_clk),
         .d   (wr_gray),
@@ -70,7 +76,7 @@ module sample_fifo (
     );
 
     sync_2ff #(
-        .WIDTH (5)
+        .WIDTH (6)
     ) u_rd_gray_sync (
         .clk (wr_clk),
         .d   (rd_gray),
@@ -100,21 +106,21 @@ module sample_fifo (
     assign wr_hold = wr_rst | wr_wait | clear_request_seen;
 
     // Write a word unless full or held
-    assign wr_full = wr_hold | (wr_gray == {~rd_gray_seen[4:3], rd_gray_seen[2:0]});
+    assign wr_full = wr_hold | (wr_gray == {~rd_gray_seen[5:4], rd_gray_seen[3:0]});
     assign wr_accept = wr_valid & ~wr_full;
-    assign wr_binary_next = wr_binary + 5'd1;
+    assign wr_binary_next = wr_binary + 6'd1;
 
     always @(posedge wr_clk) begin
         if (wr_accept) begin
-            memory[wr_binary[3:0]] <= wr_data;
+            memory[wr_binary[4:0]] <= wr_data;
         end
     end
 
     // Advance the write pointer
     always @(posedge wr_clk) begin
         if (clear_request_seen) begin
-            wr_binary <= 5'd0;
-            wr_gray <= 5'd0;
+            wr_binary <= 6'd0;
+            wr_gray <= 6'd0;
         end else if (wr_accept) begin
             wr_binary <= wr_binary_next;
             wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
@@ -134,15 +140,37 @@ module sample_fifo (
 
     // Read a word when not empty
     assign rd_valid = ~rd_hold & (rd_gray != wr_gray_seen);
-    assign rd_data = memory[rd_binary[3:0]];
+    assign rd_data = memory[rd_binary[4:0]];
     assign rd_accept = rd_valid & rd_ready;
-    assign rd_binary_next = rd_binary + 5'd1;
+    assign rd_binary_next = rd_binary + 6'd1;
+
+    // Count the words held
+    assign wr_binary_seen[5] = wr_gray_seen[5];
+    assign wr_binary_seen[4] = wr_binary_seen[5] ^ wr_gray_seen[4];
+    assign wr_binary_seen[3] = wr_binary_seen[4] ^ wr_gray_seen[3];
+    assign wr_binary_seen[2] = wr_binary_seen[3] ^ wr_gray_seen[2];
+    assign wr_binary_seen[1] = wr_binary_seen[2] ^ wr_gray_seen[1];
+    assign wr_binary_seen[0] = wr_binary_seen[1] ^ wr_gray_seen[0];
+    assign held = wr_binary_seen - rd_binary;
+
+    // Look for the end of the head's sector among the words behind it
+    always @(*) begin : find_marks
+        integer e;
+        reg [4:0] offset;
+        for (e = 0; e < 32; e = e + 1) begin
+            offset = e[4:0] - rd_binary[4:0];
+            mark_ahead[e] = (offset != 5'd0) & ({1'b0, offset} < held)
+                          & (memory[e][38] | (memory[e][37:36] != 2'd3));
+        end
+    end
+
+    assign rd_mark_ahead = ~rd_hold & (|mark_ahead);
 
     // Advance the read pointer
     always @(posedge rd_clk) begin
         if (rd_hold) begin
-            rd_binary <= 5'd0;
-            rd_gray <= 5'd0;
+            rd_binary <= 6'd0;
+            rd_gray <= 6'd0;
         end else if (rd_accept) begin
             rd_binary <= rd_binary_next;
             rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);

@@ -20,6 +20,8 @@ module sector_manager #(
     input  wire                 close_valid,     // sector in close_slot closed with close_words stored
     input  wire [1:0]           close_slot,
     input  wire [12:0]          close_words,
+    input  wire                 trunc_valid,     // trunc_count sectors truncated without a slot
+    input  wire [5:0]           trunc_count,
     input  wire [38:0]          slot_stored,
 
     // detectors
@@ -66,14 +68,14 @@ module sector_manager #(
     input  wire                 rjob_done,        // retire stream of rjob's region ended
     input  wire [1:0]           rjob_done_region,
 
-    // event pulses for the counters
-    output wire                 ev_started,
+    // event counts for the counters
+    output wire [6:0]           ev_started,
     output wire                 ev_retired,
     output wire                 ev_pass,
     output wire                 ev_converged,
     output wire                 ev_evicted,
-    output wire                 ev_truncated,
-    output wire                 ev_retire_dropped,
+    output wire [6:0]           ev_truncated,
+    output wire [6:0]           ev_retire_dropped,
     output wire [15:0]          pass_cycles,      // cycles of the pass in ev_pass
     output wire [2:0]           busy_count,
     output wire [15:0]          status            // STATUS bits 15..0
@@ -94,13 +96,14 @@ localparam STATE_WRITE  = 4;
 localparam STATE_SETTLE = 5;
 
 localparam EV_CLOSE    = 0;
-localparam EV_START    = 1;
-localparam EV_DONE     = 2;
-localparam EV_HD       = 3;
-localparam EV_WR       = 4;
-localparam EV_RDONE    = 5;
-localparam EV_DJOB     = 6;
-localparam EV_DISPATCH = 7;
+localparam EV_TRUNC    = 1;
+localparam EV_START    = 2;
+localparam EV_DONE     = 3;
+localparam EV_HD       = 4;
+localparam EV_WR       = 5;
+localparam EV_RDONE    = 6;
+localparam EV_DJOB     = 7;
+localparam EV_DISPATCH = 8;
 
 genvar s;
 genvar r;
@@ -177,6 +180,7 @@ reg  [17:0]            finish_whole;
 reg                    pend_close;
 reg  [1:0]             pend_close_slot;
 reg  [12:0]            pend_close_words;
+reg  [6:0]             pend_trunc;
 reg  [NUM_DET-1:0]     pend_done;
 reg  [4*NUM_DET-1:0]   pend_done_id;
 reg  [NUM_REGIONS-1:0] pend_hd;
@@ -195,13 +199,14 @@ reg  [1:0]             view_region;
 
 // event processor
 reg  [5:0]             state;          // one-hot, so that each stage enable is a flop
-reg  [7:0]             ev;
+reg  [8:0]             ev;
 reg  [1:0]             ev_det;
 reg  [3:0]             ev_id;
 reg  [1:0]             ev_region;
 reg                    ev_conv;
 reg  [1:0]             ev_close_slot;
 reg  [12:0]            ev_close_words;
+reg  [6:0]             ev_trunc_count;
 
 // Capture the event pulses
 
@@ -209,6 +214,7 @@ reg  [NUM_DET-1:0]     take_done;
 reg  [NUM_REGIONS-1:0] take_hd;
 reg  [NUM_REGIONS-1:0] take_wr;
 wire                   take_close;
+wire                   take_trunc;
 wire                   take_rdone;
 wire [NUM_REGIONS-1:0] hd_arrive;
 wire [NUM_REGIONS-1:0] wr_arrive;
@@ -239,6 +245,15 @@ always @(posedge clk) begin
     end else if (close_valid) begin
         pend_close_slot <= close_slot;
         pend_close_words <= close_words;
+    end
+end
+
+// Add up the sectors truncated without a slot until their event takes them
+always @(posedge clk) begin
+    if (rst) begin
+        pend_trunc <= 7'd0;
+    end else if (trunc_valid | take_trunc) begin
+        pend_trunc <= (take_trunc ? 7'd0 : pend_trunc) + (trunc_valid ? {1'b0, trunc_count} : 7'd0);
     end
 end
 
@@ -285,7 +300,7 @@ endgenerate
 always @(posedge clk) begin
     if (rst) begin
         pend_rdone <= 1'b0;
-    end else if (rjob_done) begin
+    end else if (rjob_done & inflight_decisions) begin
         pend_rdone <= 1'b1;
     end else if (take_rdone) begin
         pend_rdone <= 1'b0;
@@ -385,8 +400,8 @@ reg  [1:0]             pick_done;
 reg  [1:0]             pick_det;
 reg  [1:0]             pick_hd;
 reg  [1:0]             pick_wr;
-reg  [7:0]             want;
-reg  [7:0]             chosen;
+reg  [8:0]             want;
+reg  [8:0]             chosen;
 
 assign job_pending = |(s_ready_first | s_ready_later);
 assign det_available = job_ready & t_free;
@@ -416,32 +431,35 @@ always @(*) begin : pick_sources
     end
 end
 
-// The writer closes a sector before it asks for the next slot, so a start
-// waits for a close of the same cycle.
+// The writer closes a sector before it passes on the short sectors behind it
+// and asks for the next slot, so sectors are numbered in order when a close
+// goes ahead of a count and a count ahead of a start.
 always @(*) begin : event_priority
     integer i;
 
     want[EV_CLOSE] = pend_close;
-    want[EV_START] = start_valid & ~close_valid & ~pend_close;
+    want[EV_TRUNC] = (pend_trunc != 7'd0) & ~close_valid & ~pend_close;
+    want[EV_START] = start_valid & ~close_valid & ~pend_close & ~trunc_valid & (pend_trunc == 7'd0);
     want[EV_DONE] = |pend_done;
     want[EV_HD] = |pend_hd;
     want[EV_WR] = |pend_wr;
     want[EV_RDONE] = pend_rdone;
     want[EV_DJOB] = view_head & view_region_ok & ~streaming & djob_ready;
     want[EV_DISPATCH] = job_pending & (|det_available);
-    chosen = 8'd0;
-    for (i = 7; i >= 0; i = i - 1) begin
+    chosen = 9'd0;
+    for (i = 8; i >= 0; i = i - 1) begin
         if (want[i]) begin
-            chosen = 8'd0;
+            chosen = 9'd0;
             chosen[i] = 1'b1;
         end
     end
     if (~state[STATE_SELECT]) begin
-        chosen = 8'd0;
+        chosen = 9'd0;
     end
 end
 
 assign take_close = chosen[EV_CLOSE];
+assign take_trunc = chosen[EV_TRUNC];
 assign take_rdone = chosen[EV_RDONE];
 
 always @(*) begin
@@ -455,13 +473,14 @@ end
 
 always @(posedge clk) begin
     if (rst) begin
-        ev <= 8'd0;
+        ev <= 9'd0;
         ev_det <= 2'd0;
         ev_id <= 4'd0;
         ev_region <= 2'd0;
         ev_conv <= 1'b0;
         ev_close_slot <= 2'd0;
         ev_close_words <= 13'd0;
+        ev_trunc_count <= 7'd0;
     end else if (state[STATE_SELECT] & ((|chosen) | (|ev))) begin
         ev <= chosen;
         ev_det <= chosen[EV_DONE] ? pick_done : pick_det;
@@ -470,6 +489,7 @@ always @(posedge clk) begin
         ev_conv <= pend_hd_conv[pick_hd];
         ev_close_slot <= pend_close_slot;
         ev_close_words <= pend_close_words;
+        ev_trunc_count <= pend_trunc;
     end
 end
 
@@ -742,6 +762,7 @@ reg                    d_started;
 reg                    d_pass_done;
 reg                    d_evicted;
 reg                    d_truncated;
+reg  [6:0]             d_trunc_count;
 reg                    d_retired;
 reg                    d_converged;
 
@@ -821,6 +842,7 @@ always @(*) begin
     d_pass_done = 1'b0;
     d_evicted = 1'b0;
     d_truncated = 1'b0;
+    d_trunc_count = 7'd0;
     d_retired = 1'b0;
     d_converged = 1'b0;
 
@@ -835,7 +857,16 @@ always @(*) begin
             d_truncated = 1'b1;
             d_retire_taken = 1'b1;
             d_header_taken = header_truncated;
+            d_retire_len = 11'd1;
         end
+    end
+
+    // sectors truncated without a slot: numbered in order, retired as one entry
+    if (ev[EV_TRUNC]) begin
+        d_trunc_count = ev_trunc_count;
+        d_retire_taken = 1'b1;
+        d_header_taken = {4'b1000, 4'd0, next_number};
+        d_retire_len = {4'd0, ev_trunc_count};
     end
 
     // sector start: take a free slot, or evict the oldest sector
@@ -1038,6 +1069,7 @@ reg                    w_started;
 reg                    w_pass_done;
 reg                    w_evicted;
 reg                    w_truncated;
+reg  [6:0]             w_trunc_count;
 reg                    w_retired;
 reg                    w_converged;
 reg  [15:0]            w_pass_cycles;
@@ -1115,6 +1147,7 @@ always @(posedge clk) begin
         w_pass_done <= 1'b0;
         w_evicted <= 1'b0;
         w_truncated <= 1'b0;
+        w_trunc_count <= 7'd0;
         w_retired <= 1'b0;
         w_converged <= 1'b0;
         w_pass_cycles <= 16'd0;
@@ -1167,6 +1200,7 @@ always @(posedge clk) begin
         w_pass_done <= d_pass_done;
         w_evicted <= d_evicted;
         w_truncated <= d_truncated;
+        w_trunc_count <= d_trunc_count;
         w_retired <= d_retired;
         w_converged <= d_converged;
         w_pass_cycles <= cycles_pass;
@@ -1298,8 +1332,8 @@ endgenerate
 always @(posedge clk) begin
     if (rst) begin
         next_number <= 16'd0;
-    end else if (proceed & w_slot_alloc) begin
-        next_number <= next_number + 16'd1;
+    end else if (proceed & (w_slot_alloc | (w_trunc_count != 7'd0))) begin
+        next_number <= next_number + {15'd0, w_slot_alloc} + {9'd0, w_trunc_count};
     end
 end
 
@@ -1317,7 +1351,12 @@ always @(posedge clk) begin
 end
 
 // Track the retire job in flight
+// A retire without decisions holds no region, so its end is taken here and
+// not as an event.
 wire                   rjob_take;
+wire                   header_done;
+
+assign header_done = rjob_done & ~inflight_decisions;
 wire [23:0]            queue_header;
 wire [1:0]             queue_region;
 wire [10:0]            queue_len;
@@ -1335,7 +1374,7 @@ always @(posedge clk) begin
         inflight_region <= queue_region;
         inflight_decisions <= queue_header[22];
         inflight_converged <= queue_header[20];
-    end else if (proceed & w_inflight_clear) begin
+    end else if ((proceed & w_inflight_clear) | header_done) begin
         inflight <= 1'b0;
     end
 end
@@ -1742,10 +1781,18 @@ endgenerate
 
 // Retire queue of eight entries. A push sees the count before a pop of the
 // same cycle, and the sector at the retire unit counts as one of the eight.
+// An entry with the error bit holds a run of truncated sectors, numbered on
+// from its header, with the run length in the length field. It leaves one
+// header at a time and is popped with its last.
 reg  [36:0] retire_entry [0:7];
 reg  [2:0]  retire_write_ptr;
 reg  [2:0]  retire_read_ptr;
 reg  [3:0]  queue_count;
+wire        run_step;
+wire        queue_pop;
+
+assign run_step = rjob_take & queue_header[23] & (queue_len > 11'd1);
+assign queue_pop = rjob_take & ~run_step;
 
 generate
     for (e = 0; e < 8; e = e + 1) begin : retire_store
@@ -1754,6 +1801,8 @@ generate
                 retire_entry[e] <= 37'd0;
             end else if (retire_push & (retire_write_ptr == e)) begin
                 retire_entry[e] <= {retire_header, w_retire_region, w_retire_len};
+            end else if (run_step & (retire_read_ptr == e)) begin
+                retire_entry[e] <= {queue_header[23:16], queue_header[15:0] + 16'd1, queue_region, queue_len - 11'd1};
             end
         end
     end
@@ -1768,11 +1817,11 @@ always @(posedge clk) begin
         if (retire_push) begin
             retire_write_ptr <= retire_write_ptr + 3'd1;
         end
-        if (rjob_take) begin
+        if (queue_pop) begin
             retire_read_ptr <= retire_read_ptr + 3'd1;
         end
-        if (retire_push | rjob_take) begin
-            queue_count <= queue_count + {3'd0, retire_push} - {3'd0, rjob_take};
+        if (retire_push | queue_pop) begin
+            queue_count <= queue_count + {3'd0, retire_push} - {3'd0, queue_pop};
         end
     end
 end
@@ -1813,13 +1862,13 @@ assign rjob_len = queue_len;
 
 // Register the root gate enables, status and counter events
 reg  [NUM_DET-1:0]     det_enable_q;
-reg                    ev_started_q;
+reg  [6:0]             ev_started_q;
 reg                    ev_retired_q;
 reg                    ev_pass_q;
 reg                    ev_converged_q;
 reg                    ev_evicted_q;
-reg                    ev_truncated_q;
-reg                    ev_retire_dropped_q;
+reg  [6:0]             ev_truncated_q;
+reg  [6:0]             ev_retire_dropped_q;
 reg  [2:0]             busy_count_q;
 reg  [15:0]            status_q;
 reg  [2:0]             busy_sum;
@@ -1856,22 +1905,22 @@ end
 
 always @(posedge clk) begin
     if (rst) begin
-        ev_started_q <= 1'b0;
+        ev_started_q <= 7'd0;
         ev_retired_q <= 1'b0;
         ev_pass_q <= 1'b0;
         ev_converged_q <= 1'b0;
         ev_evicted_q <= 1'b0;
-        ev_truncated_q <= 1'b0;
-        ev_retire_dropped_q <= 1'b0;
+        ev_truncated_q <= 7'd0;
+        ev_retire_dropped_q <= 7'd0;
         pass_cycles_q <= 16'd0;
-    end else if (writing | (|{ev_started_q, ev_retired_q, ev_pass_q, ev_converged_q, ev_evicted_q, ev_truncated_q, ev_retire_dropped_q})) begin
-        ev_started_q <= proceed & w_started;
-        ev_retired_q <= proceed & w_retired;
+    end else if (writing | header_done | (|{ev_started_q, ev_retired_q, ev_pass_q, ev_converged_q, ev_evicted_q, ev_truncated_q, ev_retire_dropped_q})) begin
+        ev_started_q <= proceed ? {6'd0, w_started} + w_trunc_count : 7'd0;
+        ev_retired_q <= (proceed & w_retired) | header_done;
         ev_pass_q <= proceed & w_pass_done;
         ev_converged_q <= proceed & w_converged;
         ev_evicted_q <= proceed & w_evicted;
-        ev_truncated_q <= proceed & w_truncated;
-        ev_retire_dropped_q <= retire_drop;
+        ev_truncated_q <= proceed ? {6'd0, w_truncated} + w_trunc_count : 7'd0;
+        ev_retire_dropped_q <= ~retire_drop ? 7'd0 : retire_header[23] ? w_retire_len[6:0] : 7'd1;
         if (proceed & w_pass_done) begin
             pass_cycles_q <= w_pass_cycles;
         end

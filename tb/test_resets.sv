@@ -317,6 +317,67 @@
         expect_counters(2, 2, case_passes[0] + case_passes[3], 0, 0, 0, -1, 0,
                         "after the sectors following rst_det_n");
         apb_expect_range(REG_PAIRS_DROPPED, drop_low, drop_high, "at the end");
+
+        // Set up writes of PASS_LIMIT just after rst_det_n is asserted
+        for (int round = 0; round < WRITE_ROUNDS; round++)
+            write_across_det_reset(round, round >= WRITE_ROUNDS_AT_SETUP);
+    endtask
+
+    // Rounds with the setup phase driven 0 to 2 clk_det cycles after rst_det_n asserts, then
+    // rounds with the setup edge there, so that the release falls in the access phase
+    localparam int WRITE_ROUNDS_AT_SETUP = 12;
+    localparam int WRITE_ROUNDS = 18;
+
+    // Write PASS_LIMIT across a short rst_det_n; a refused write must leave the reset value
+    task automatic write_across_det_reset(input int round, input bit lead_to_edge);
+        realtime     lead_ns;
+        realtime     hold_ns;
+        bit          done;
+        bit          error;
+        logic [31:0] rdata;
+        logic [31:0] value;
+        string       point;
+        string       outcome;
+        lead_ns = $urandom_range(1999, 1) / 1000.0 * period_det_ns;
+        hold_ns = (4.05 + $urandom_range(3950) / 1000.0) * period_det_ns;
+        wait_det($urandom_range(40, 1));
+
+        // Request the transfer after a pclk edge, so that the master drives psel at the next edge
+        @(posedge apb_clock);
+        #1.0;
+        done = 0;
+        fork
+            begin
+                apb_transfer(1'b1, REG_PASS_LIMIT, 7, rdata, error);
+                done = 1;
+            end
+        join_none
+
+        // Assert rst_det_n lead_ns before psel rises, or before the next pclk edge, which samples the setup phase
+        #(lead_to_edge ? 19.0 - lead_ns : 9.0 + DRIVE_DELAY - lead_ns);
+        rst_det_n = 1'b0;
+        shadow_reset();
+        #(hold_ns);
+        rst_det_n = 1'b1;
+        wait (done);
+        wait_block_ready();
+
+        // Check that the response agrees with what the register holds
+        apb_read(REG_PASS_LIMIT, value);
+        point = "psel rose";
+        if (lead_to_edge)
+            point = "the setup edge";
+        outcome = "no error";
+        if (error)
+            outcome = "pslverr";
+        note($sformatf("write round %0d: rst_det_n asserted %0.2f clk_det cycles before %s, held %0.2f: %s, PASS_LIMIT %0d",
+                       round, lead_ns / period_det_ns, point, hold_ns / period_det_ns, outcome, value));
+        if (error && value != 4)
+            fail($sformatf("write round %0d: PASS_LIMIT write answered with pslverr, but PASS_LIMIT is %0d, 4 expected",
+                           round, value));
+        if (!error && value != 7)
+            fail($sformatf("write round %0d: PASS_LIMIT write done without error, but PASS_LIMIT is %0d, 7 expected",
+                           round, value));
     endtask
 
     // rst_apb_n alone

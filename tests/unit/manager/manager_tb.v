@@ -28,6 +28,8 @@ wire [1:0]           start_slot;
 reg                  close_valid;
 reg  [1:0]           close_slot;
 reg  [12:0]          close_words;
+reg                  trunc_valid = 1'b0;
+reg  [5:0]           trunc_count = 6'd0;
 reg  [12:0]          stored0;
 reg  [12:0]          stored1;
 reg  [12:0]          stored2;
@@ -78,13 +80,13 @@ reg                  rjob_done;
 reg  [1:0]           rjob_done_region;
 
 // Counters
-wire                 ev_started;
+wire [6:0]           ev_started;
 wire                 ev_retired;
 wire                 ev_pass;
 wire                 ev_converged;
 wire                 ev_evicted;
-wire                 ev_truncated;
-wire                 ev_retire_dropped;
+wire [6:0]           ev_truncated;
+wire [6:0]           ev_retire_dropped;
 wire [15:0]          pass_cycles;
 wire [2:0]           busy_count;
 wire [15:0]          status;
@@ -104,6 +106,8 @@ sector_manager #(.NUM_DET(NUM_DET)) dut (
     .close_valid       (close_valid),
     .close_slot        (close_slot),
     .close_words       (close_words),
+    .trunc_valid       (trunc_valid),
+    .trunc_count       (trunc_count),
     .slot_stored       (slot_stored),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
