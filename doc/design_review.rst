@@ -79,9 +79,9 @@ The table after the findings gives the state of each.
        detector and root gate never go idle. A start at pair 18,431 also
        leaves four old samples in the new sector's first word.
      - serious
-     - Ingress closes every sector with its stored word count, at full length,
-       at an early start or at ``rst_smp_n``. A short sector is retired at
-       once as a header with the error bit. A start begins a new word, and a
+     - Ingress closes every sector with the number of whole words stored, at
+       full length, at an early start or at ``rst_smp_n``. A short sector is
+       retired at once as a header with the error bit. A start begins a new word, and a
        sector's lengths and taps are copied into its slot at the start.
      - bench runs with an early start, with pairs outside a sector, and with
        a register write during a sector

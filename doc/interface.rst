@@ -292,8 +292,10 @@ Eviction
 --------
 
 Three sectors can be resident. When a fourth sector starts, the oldest
-resident sector is evicted before the new sector's first word is stored. What
-the evicted sector retires depends on its state:
+resident sector is evicted before the new sector's first word is stored. A
+sector whose end has already arrived when it would be given a slot is
+truncated without one, and it evicts nothing. What the evicted sector retires
+depends on its state:
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +322,13 @@ the evicted sector retires depends on its state:
      - ``dec_wr`` words are dropped, and the tag stays in use until
        ``dec_wr_last``
 
-The retire queue holds eight sectors. A sector that must retire while the
-queue is full is dropped without a retire stream and counted in
-``RETIRES_DROPPED``.
+The retire queue holds eight entries. An entry holds one sector, or a run of
+truncated sectors that were never given a slot, each of which still leaves
+with its own header. A sector that must retire while the queue is full is
+dropped without a retire stream and counted in ``RETIRES_DROPPED``, a whole
+run at once. Header-only retires leave in a few cycles each, so a long run of
+sectors of a few pairs each can still outpace the queue, and some of their
+headers are then dropped and counted.
 
 Resets
 ------

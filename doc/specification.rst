@@ -299,8 +299,11 @@ retired decisions are always those of one complete job.
 Retire queue
 ~~~~~~~~~~~~
 
-The retire queue holds eight sectors, each with its header, region and
-length. A sector that must retire while the queue is full is dropped and
+The retire queue holds eight entries, each with its header, region and
+length. An entry with the error bit holds a run of sectors that were
+truncated without a slot, numbered on from its header, with the length field
+giving the run's size. It hands out one header at a time and leaves with the
+last. A sector or run that must retire while the queue is full is dropped and
 counted, and its region is freed as above.
 
 Ingress
@@ -310,12 +313,32 @@ The ingress stage captures ``smp_*`` in flip-flops on an ungated branch of
 ``clk_smp``, packs three pairs into a 36-bit word, and writes the word into
 the sample FIFO with two more fields: the number of pairs in it (1 to 3) and
 a start mark. A start always begins a new word, and a partly filled word is
-written out first, padded with zero. The FIFO is 16 words deep with Gray
-pointers. The ingress writer in the clk_det domain reads it, asks the sector
-manager for a slot at each start mark, writes the words to the slot's sample
-banks at top priority, and closes the sector at ``6L`` words, at an early
-start, or when the synchronized ``rst_smp_n`` arrives. Words with no sector in
-progress are dropped and their pairs counted.
+written out first, padded with zero. The FIFO is 32 words deep with Gray
+pointers, and it tells its reader whether a start or a partial word lies
+behind the head. The ingress writer in the clk_det domain reads it, asks the
+sector manager for a slot at each start mark, writes the words to the slot's
+sample banks at top priority, and closes the sector at ``6L`` words, at an
+early start, or when the synchronized ``rst_smp_n`` arrives. The close gives
+the number of whole words stored, so a sector that ends in a partial word is
+never taken as complete. Words with no sector in progress are dropped and
+their pairs counted.
+
+The writer never waits for the manager while the FIFO holds the end of the
+sector at its head. A sector whose end is in the FIFO when the writer reaches
+its start is truncated without a slot. Its words are dropped, and it is
+passed to the manager as a count, with the counts of any sectors like it
+that follow. A sector whose end arrives while its slot request is open has
+its words dropped, and it is closed with no word stored when the grant
+comes. Counts that follow an open request wait in the writer until that
+grant. The writer asks for one slot at a time.
+
+The FIFO's depth follows from the longest wait of a sector that looks long.
+Its start can wait for the grant of a short sector ahead of it and then for
+its own grant, each behind at most an event under way, a close, a count, an
+eviction and the start itself: 2 x 5 events of six cycles, 60 ``clk_det``
+cycles or 70.6 ns. At 750 MHz a sector's words arrive every 4 ns, so about
+18 words of it wait in the FIFO, and a depth of 32 leaves room for the word
+at the head and for the synchronizer delay of the pointers.
 
 The FIFO is reset as one unit: each fast reset is synchronized into the other
 domain, and both pointers are held while either reset is asserted.

@@ -372,9 +372,9 @@ reg         retire_allow;
 reg         ret_active;
 integer     ret_timer;
 integer     retires;
-reg  [31:0] ret_header [0:31];
-reg  [1:0]  ret_region [0:31];
-reg  [10:0] ret_len [0:31];
+reg  [31:0] ret_header [0:255];
+reg  [1:0]  ret_region [0:255];
+reg  [10:0] ret_len [0:255];
 reg  [1:0]  ret_region_now;
 
 assign rjob_ready = ~ret_active & retire_allow;
@@ -412,6 +412,8 @@ integer n_truncated;
 integer n_dropped;
 
 integer last_pass_cycles;
+integer max_started;
+integer max_truncated;
 
 always @(posedge clk) begin
     if (!rst && ev_pass) begin
@@ -425,6 +427,12 @@ always @(posedge clk) begin
         n_evicted = n_evicted + ev_evicted;
         n_truncated = n_truncated + ev_truncated;
         n_dropped = n_dropped + ev_retire_dropped;
+        if (ev_started > max_started) begin
+            max_started = ev_started;
+        end
+        if (ev_truncated > max_truncated) begin
+            max_truncated = ev_truncated;
+        end
     end
 end
 
@@ -529,6 +537,8 @@ task reset_all;
         close_valid = 1'b0;
         close_slot = 2'd0;
         close_words = 13'd0;
+        trunc_valid = 1'b0;
+        trunc_count = 6'd0;
         stored0 = 13'd0;
         stored1 = 13'd0;
         stored2 = 13'd0;
@@ -635,6 +645,86 @@ task full_sector;
         start_sector(slot);
         set_stored(slot, 6 * cfg_sector_len);
         close_sector(slot, 6 * cfg_sector_len);
+    end
+endtask
+
+// Pass on a count of sectors truncated without a slot, as the writer does
+task send_count;
+    input [5:0] count;
+    begin
+        @(negedge clk);
+        trunc_valid = 1'b1;
+        trunc_count = count;
+        @(negedge clk);
+        trunc_valid = 1'b0;
+    end
+endtask
+
+// Close a slot and pass on a count in the same cycle
+task close_with_count;
+    input [1:0]  slot;
+    input [12:0] words;
+    input [5:0]  count;
+    begin
+        @(negedge clk);
+        close_valid = 1'b1;
+        close_slot = slot;
+        close_words = words;
+        trunc_valid = 1'b1;
+        trunc_count = count;
+        @(negedge clk);
+        close_valid = 1'b0;
+        trunc_valid = 1'b0;
+    end
+endtask
+
+// Pass on a count and ask for a slot in the next cycle
+task count_then_start;
+    input  [5:0] count;
+    output [1:0] slot;
+    integer k;
+    begin
+        @(negedge clk);
+        trunc_valid = 1'b1;
+        trunc_count = count;
+        @(negedge clk);
+        trunc_valid = 1'b0;
+        start_valid = 1'b1;
+        k = 0;
+        @(posedge clk);
+        while (!start_ready && k < 200) begin
+            k = k + 1;
+            @(posedge clk);
+        end
+        check(start_ready, "start_ready after a count");
+        slot = start_slot;
+        last_start_cycle = cycle;
+        @(negedge clk);
+        start_valid = 1'b0;
+        closed[slot] = 1'b0;
+    end
+endtask
+
+// Check retire headers first to last: numbers in order from the first
+// given, and each truncated sector alone with the error bit and no decisions
+task check_run_headers;
+    input integer     first;
+    input integer     last;
+    input [15:0]      number;
+    integer k;
+    begin
+        for (k = first; k <= last; k = k + 1) begin
+            if (ret_header[k][15:0] != number + k - first) begin
+                errors = errors + 1;
+                $display("  FAIL at cycle %0d: retire %0d has sector number %0d, expected %0d",
+                         cycle, k, ret_header[k][15:0], number + k - first);
+            end
+            if (ret_header[k][31:16] != 16'h0080) begin
+                errors = errors + 1;
+                $display("  FAIL at cycle %0d: retire %0d of sector %0d has header %h, expected the error bit alone",
+                         cycle, k, ret_header[k][15:0], ret_header[k]);
+            end
+        end
     end
 endtask
 
@@ -1023,6 +1113,86 @@ initial begin
     step(20);
     check(retires == 8 && ret_header[7][15:0] == 16'd7, "queued retires in order");
     wait_idle;
+
+    // Sectors truncated without a slot, between sectors with a slot. Each
+    // count is numbered where it arrives and leaves one header per sector.
+    $display("manager: counts of sectors truncated without a slot");
+    reset_all;
+    cfg_pass_limit = 4'd1;
+    returns_auto = 1'b1;
+    return_cycles = 20;
+    max_started = 0;
+    max_truncated = 0;
+    full_sector(slot_a);
+    wait_retires(1);
+    check_header(0, 16'd0, 4'd1, 1'b0, 1'b0, 1'b1, 1'b0);
+    send_count(6'd3);
+    wait_retires(4);
+    check_run_headers(1, 3, 16'd1);
+    start_sector(slot_b);
+    close_with_count(slot_b, 13'd0, 6'd2);
+    wait_retires(7);
+    check_run_headers(4, 6, 16'd4);
+    count_then_start(6'd1, slot_c);
+    set_stored(slot_c, 6 * cfg_sector_len - 1);
+    step(20);
+    close_sector(slot_c, 6 * cfg_sector_len - 1);
+    wait_retires(9);
+    check_run_headers(7, 8, 16'd7);
+    send_count(6'd1);
+    send_count(6'd2);
+    send_count(6'd63);
+    wait_retires(75);
+    check_run_headers(9, 74, 16'd9);
+    count_then_start(6'd4, slot_a);
+    set_stored(slot_a, 6 * cfg_sector_len);
+    close_sector(slot_a, 6 * cfg_sector_len);
+    wait_retires(80);
+    check_run_headers(75, 78, 16'd75);
+    check_header(79, 16'd79, 4'd1, 1'b0, 1'b0, 1'b1, 1'b0);
+    step(30);
+    check(retires == 80, "one retire for each sector");
+    wait_idle;
+    $display("  %0d retires, %0d started, %0d truncated, %0d retired, at most %0d started and %0d truncated in a cycle",
+             retires, n_started, n_truncated, n_retired, max_started, max_truncated);
+    check(n_started == 80, "SECTORS_STARTED counts each truncated sector");
+    check(n_truncated == 78, "SECTORS_TRUNCATED counts each truncated sector");
+    check(n_retired == 80, "SECTORS_RETIRED counts each header");
+    check(n_dropped == 0, "no retire dropped");
+    check(max_started > 1 && max_truncated > 1, "counts of more than one sector in a cycle");
+
+    // Runs that find the retire queue full are dropped whole
+    $display("manager: counts beyond the retire queue");
+    reset_all;
+    retire_allow = 1'b0;
+    for (k = 1; k <= 8; k = k + 1) begin
+        send_count(k);
+        step(12);
+    end
+    check(status[11:8] == 4'd8, "eight runs queued");
+    check(n_dropped == 0, "eight runs fit");
+    send_count(6'd37);
+    step(12);
+    check(n_dropped == 37, "run of 37 dropped and counted whole");
+    send_count(6'd5);
+    step(4);
+    start_sector(slot_a);
+    close_sector(slot_a, 13'd0);
+    step(12);
+    check(n_dropped == 43, "later run and truncated close dropped and counted");
+    check(n_started == 36 + 37 + 5 + 1 && n_truncated == 36 + 37 + 5 + 1, "dropped sectors started and truncated");
+    retire_allow = 1'b1;
+    wait_retires(36);
+    step(30);
+    check(retires == 36, "one retire for each queued sector");
+    check_run_headers(0, 35, 16'd0);
+    send_count(6'd1);
+    wait_retires(37);
+    check_run_headers(36, 36, 16'd79);
+    step(30);
+    wait_idle;
+    $display("  %0d retires, %0d retired, %0d dropped", retires, n_retired, n_dropped);
+    check(n_retired == 37, "SECTORS_RETIRED counts each header");
 
     // Later passes with no arrivals: a lone sector runs to the pass limit
     $display("manager: lone sector, four passes");
