@@ -293,9 +293,10 @@ Eviction
 
 Three sectors can be resident. When a fourth sector starts, the oldest
 resident sector is evicted before the new sector's first word is stored. A
-sector whose end has already arrived when it would be given a slot is
-truncated without one, and it evicts nothing. What the evicted sector retires
-depends on its state:
+sector whose end has already reached the block when ingress comes to its
+start is truncated without a slot and evicts nothing. A sector that ends
+while it waits for its slot still takes one, and so can still evict, before
+it is closed short. What the evicted sector retires depends on its state:
 
 .. list-table::
    :header-rows: 1

@@ -38,9 +38,13 @@ One event processor handles every event, one at a time, in six cycles:
 The pulses that the units send (``close_valid``, ``done_valid``,
 ``wr_last_valid``, ``hd_last_valid``, ``rjob_done``) are captured into pending
 flags in the cycle they arrive, so no pulse waits on the processor.
-``start_valid`` is a level and is read directly. Only two things change
+``trunc_valid`` carries a count of sectors that the writer truncated without
+a slot, and the counts are added up until their event takes the sum.
+``start_valid`` is a level and is read directly. Only three things change
 outside the processor: ``drd_done`` clears the stream flag in its own cycle,
-and the retire unit pops the retire queue.
+the retire unit pops the retire queue, and the end of a retire without
+decisions, which holds no region, clears the retire in flight and is counted
+in its own cycle.
 
 The views (free slot, oldest slot, head of the decoder queue, free region,
 segment sizes and the words a first-pass segment needs) are registered one
@@ -53,20 +57,26 @@ change between the cycle that reads them and the cycle that writes them.
 Events are taken in this order:
 
 1. a sector close,
-2. a sector start (``start_valid``), unless a close arrives in the same
-   cycle or is pending,
-3. a detector done,
-4. a ``dec_hd_last``,
-5. a ``dec_wr_last``,
-6. the end of a retire stream,
-7. a decoder job, offered when the decoder port is ready,
-8. a segment dispatch, offered when a detector is ready.
+2. a count of truncated sectors, unless a close arrives in the same cycle or
+   is pending,
+3. a sector start (``start_valid``), unless a close or a count arrives in the
+   same cycle or is pending,
+4. a detector done,
+5. a ``dec_hd_last``,
+6. a ``dec_wr_last``,
+7. the end of a retire stream with decisions,
+8. a decoder job, offered when the decoder port is ready,
+9. a segment dispatch, offered when a detector is ready.
+
+A count numbers its sectors in order, counts them as started and truncated,
+and queues them as one retire entry. Nothing else in the tables changes,
+since the sectors never held a slot.
 
 A busy detector finishes its next job at least two window periods (72
-cycles) after its previous one, and every other source sends at most one
-pulse per job or sector. Since an event takes six cycles, a done waits for at
-most seven events (42 cycles), so a pending flag is always taken before its
-source can pulse again.
+cycles) after its previous one, every other source sends at most one pulse
+per job or sector, and counts are added up rather than flagged. Since an
+event takes six cycles, a done waits for at most eight events (48 cycles),
+so a pending flag is always taken before its source can pulse again.
 
 Decisions
 ---------
@@ -83,8 +93,11 @@ implement them as stated here.
    * - events in one cycle
      - Taken one at a time in the order above. A start is decided on the
        state before any completion that arrives with it or is still pending,
-       as the interface requires, and a close goes before a start because the
-       writer closes a sector before it asks for the next slot.
+       as the interface requires. A close goes before a count and a count
+       before a start, because the writer sends them in the order of its
+       sectors: it closes a sector before it passes on the counts of the
+       sectors behind it, and passes those on before it asks for the next
+       slot.
    * - dead or taken job at an eviction
      - The job of an evicted sector is dead only if ``dec_rd_last`` has not
        been accepted by the write cycle of the eviction. A ``drd_done`` in
@@ -194,7 +207,14 @@ order is free, which covers the oldest-first rule. ``dec_wr`` is modelled by
 its last word, since its enable cannot rise again within a job. With two
 regions and two slots, the model has no region to spare beyond the residents,
 so decoder jobs wait for regions more often than in the RTL. A retire entry
-never waits behind another one.
+never waits behind another one, and a retire stream ends in one rule, with
+or without decisions.
+
+Sectors truncated without a slot are left to the pipeline model. They hold no
+slot or region and only take retire queue entries, which the header retires
+of this model already fill. A sector found short while its slot request is
+open is granted a slot and closed short at once, which the rules for a start
+and a short close already cover.
 
 Pipeline model
 --------------
@@ -202,22 +222,60 @@ Pipeline model
 ``murphi/pipeline.m`` runs the event processor cycle by cycle with all its
 tables, the pending flags, both levels of views, the stream flag with its
 same-cycle ``drd_done``, one-cycle offers, the retire queue's push and pop in
-one cycle, and bank writes that land at the end of their cycle. It checks the
-ownership and data properties above, asserts that no pulse is lost, that the
-views are fresh in every index cycle, that a start is never taken ahead of a
-close that came before it, and that a job the decoder has taken is never
-called dead. Its liveness property is that every captured event and every
-start is eventually taken.
+one cycle, and bank writes that land at the end of their cycle. The count
+sum is taken in the select cycle of its event and adds a count that arrives
+in that cycle. A retire entry with the error bit hands out one header per
+take and is popped with its last. The end of a retire without decisions
+clears the retire in flight at the clock edge of its ``rjob_done``, and only
+a retire with decisions raises the event.
+
+The writer is modelled as the RTL has it. It sends counts only while it has
+no slot request open. A sector found short while its request is open keeps
+the request, and the counts of later sectors are held behind it. When the
+slot is granted, the writer closes it in the next cycle with no word stored
+and sends the held counts in that same cycle.
+
+Sector numbers are kept as their rank among the numbers that have not yet
+left, either with a header taken by the retire unit or with a drop, so the
+state does not grow with the count of sectors. The model checks the
+ownership and data properties above, and also these:
+
+* no pulse or count is lost, and the views are fresh in every index cycle;
+* a start is never taken ahead of a close or a count that came before it,
+  and a count never ahead of a close that came before it;
+* every number that has not left is held exactly once, by a resident slot, a
+  parked region or the queued entry, so every sector retires exactly once or
+  is dropped and counted, a run with its length;
+* truncated sectors leave in number order, so no older sector is still open
+  and no later one is queued when a truncated one leaves;
+* the retire unit streams only the retire that the manager holds in flight,
+  an ``rjob_done`` event belongs to an ended retire with decisions, and such
+  a retire keeps its region until its event;
+* a job that the decoder has taken is never called dead;
+* every captured event, every count and every start is eventually taken.
 
 It is smaller than the messages model: 2 slots, 2 regions, one detector
 holding one job, one segment per pass, ``PASS_LIMIT`` 1, a retire queue of
 one, and a decoder that holds one job at a time and returns ``dec_hd`` as one
 word with the converged bit clear. One input acts in a cycle, and only in the
 select and write cycles. A pulse in any other cycle is captured exactly like
-one in the next write or select cycle, so this removes states and no
-behaviour. A short close comes only together with the next start, and ready
-inputs fall only in the write cycle of an offer. Later passes and converged
-sectors are left to the messages model.
+one in the next write cycle, so this removes states and no behaviour. A
+truncated close may also come together with the next start, which the writer
+never does, and ready inputs fall only in the write cycle of an offer. Later
+passes and converged sectors are left to the messages model.
+
+Counts are cut down further so that the model stays within the time limit.
+The writer sends a count of one sector at a time, at most two sectors wait in
+the sum or behind a request, and counts come only while no decoder job is
+under way. A sector that has no count held behind it is found short in the
+write cycle of its grant, which covers every earlier cycle of its wait. With
+counts at any time and a short sector found in any cycle, the model reaches
+11.8 million states. The count's priority over the decoder's events needs no
+wait condition, so little is lost. Because the writer leaves a cycle between
+a count and its next request, the start's wait on an arriving count is never
+needed. The model passes without it, and it is kept as the RTL has it. Ranks
+do not show the arithmetic of ``next_number`` or of a run's header numbers,
+so the unit test of the manager checks those.
 
 Results
 -------
@@ -237,11 +295,11 @@ within 300 s.
    * - ``messages.m``
      - 1,816,120
      - 11,458,524
-     - 119 s
+     - 114 s
    * - ``pipeline.m``
-     - 1,639,734
-     - 2,948,895
-     - 68 s
+     - 2,957,049
+     - 5,534,932
+     - 146 s
 
 A retire queue of two in the messages model takes 4.2 million states and
 280 s, too close to the limit to keep.

@@ -330,7 +330,10 @@ passed to the manager as a count, with the counts of any sectors like it
 that follow. A sector whose end arrives while its slot request is open has
 its words dropped, and it is closed with no word stored when the grant
 comes. Counts that follow an open request wait in the writer until that
-grant. The writer asks for one slot at a time.
+grant. The writer asks for one slot at a time. It ends at most one sector
+for each word that it reads, and a grant comes within about 36 cycles (five
+events and the registers around them), so a held count stays far below the
+63 that its six bits take, and the manager's seven-bit sum below 127.
 
 The FIFO's depth follows from the longest wait of a sector that looks long.
 Its start can wait for the grant of a short sector ahead of it and then for

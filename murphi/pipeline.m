@@ -5,26 +5,31 @@ const
   NUM_REGIONS: 2;
   PASS_LIMIT: 1;
   NUM_SECTORS: 5;
+  RUN_LIMIT: 2;
+  NUMBER_LIMIT: 7;
 
 type
   SlotIndex: 0..NUM_SLOTS-1;
   RegionIndex: 0..NUM_REGIONS-1;
   Sector: scalarset(NUM_SECTORS);
   Pass: 0..PASS_LIMIT;
+  Count: 0..RUN_LIMIT;
+  Number: 0..NUMBER_LIMIT;
   Phase: enum { DETECT, QUEUED, DECODE };
   Content: enum { EMPTY, COMPLETE };
   Stage: enum { SELECT, INDEX, FETCH, DECIDE, WRITE, SETTLE };
-  Event: enum { EV_CLOSE, EV_START, EV_DONE, EV_HD, EV_WR, EV_RDONE, EV_DJOB, EV_DISPATCH };
-  WriterState: enum { W_IDLE, W_WAIT, W_FILL };
+  Event: enum { EV_CLOSE, EV_TRUNC, EV_START, EV_DONE, EV_HD, EV_WR, EV_RDONE, EV_DJOB, EV_DISPATCH };
+  WriterState: enum { W_IDLE, W_WAIT, W_DROP, W_FILL };
   DetState: enum { D_IDLE, D_RUN, D_ABORTED };
   HdProgress: enum { HD_NONE, HD_DONE };
-  Action: enum { A_NONE, A_ASK, A_CLOSE_FULL, A_CLOSE_SHORT_ASK,
+  Action: enum { A_NONE, A_ASK, A_COUNT, A_DROP, A_CLOSE_FULL, A_CLOSE_SHORT, A_CLOSE_SHORT_ASK,
                  A_DET_WRITE, A_DET_DONE, A_DET_DRAIN, A_STALL, A_DRD, A_WR_LAST, A_HD_LAST,
                  A_RET_END };
 
   SlotEntry: record
     resident: boolean;
     sector: Sector;
+    number: Number;
     closed: boolean;
     pass: Pass;
     phase: Phase;
@@ -46,6 +51,7 @@ type
     conv: boolean;
     retiring: boolean;
     park_pass: Pass;
+    park_number: Number;
     owner: Sector;
     content: Content;
     content_pass: Pass;
@@ -54,6 +60,9 @@ type
 
   RetireEntry: record
     decisions: boolean;
+    truncated: boolean;
+    number: Number;
+    length: Count;
     sector: Sector;
     passes: Pass;
     converged: boolean;
@@ -96,6 +105,7 @@ var
   pend_close: boolean;
   pend_close_slot: SlotIndex;
   pend_close_short: boolean;
+  pend_trunc: Count;
   pend_done: boolean;
   pend_done_slot: SlotIndex;
   pend_hd: array[RegionIndex] of boolean;
@@ -110,6 +120,8 @@ var
   ev_region: RegionIndex;
   ev_short: boolean;
   ev_conv: boolean;
+  ev_count: Count;
+  ev_decisions: boolean;
   ev_valid: boolean;              -- the event has a target
 
   -- registered views of the tables, one and two cycles old
@@ -129,6 +141,9 @@ var
   writer: WriterState;
   writer_slot: SlotIndex;
   writer_sector: Sector;
+  writer_held: Count;              -- counts held behind an open request
+  writer_close_due: boolean;       -- short sector granted, closed next cycle
+  writer_close_slot: SlotIndex;
   det: DetState;
   det_slot: SlotIndex;
   det_sector: Sector;
@@ -146,10 +161,17 @@ var
   retire_streaming: boolean;
   live: array[Sector] of boolean;
 
+  -- Sector numbers are kept as their rank among the numbers that have not yet
+  -- left (header taken by the retire unit, or dropped), 1 being the oldest, so
+  -- that the state does not grow with the count of sectors.
+  owed: Number;                    -- numbers that have not left
+  count_owed: 0..2*RUN_LIMIT;      -- sectors sent as counts and not yet numbered
+
   -- inputs of this cycle
   in_close: boolean;
   in_close_short: boolean;
   in_close_slot: SlotIndex;
+  in_trunc: Count;
   in_done: boolean;
   in_done_slot: SlotIndex;
   in_stall: boolean;
@@ -157,7 +179,7 @@ var
   in_hd_last: array[RegionIndex] of boolean;
   in_hd_conv: array[RegionIndex] of boolean;
   in_wr_last: array[RegionIndex] of boolean;
-  in_rdone: boolean;
+  in_rdone: boolean;               -- rjob_done
 
 -- Table views
 
@@ -272,6 +294,44 @@ begin
   return !port_busy & !dec[0].valid & !dec[1].valid;
 end;
 
+function requesting(): boolean;
+begin
+  return writer = W_WAIT | writer = W_DROP;
+end;
+
+function trunc_in_processor(): Count;
+begin
+  if stage != SELECT & stage != SETTLE then
+    if ev = EV_TRUNC then return ev_count; endif;
+  endif;
+  return 0;
+end;
+
+-- places that hold number k: a resident slot, a parked region, the queued entry
+function holders(k: Number): 0..NUM_SLOTS+NUM_REGIONS+1;
+var n: 0..NUM_SLOTS+NUM_REGIONS+1;
+begin
+  n := 0;
+  for s: SlotIndex do
+    if slot[s].resident then
+      if slot[s].number = k then n := n + 1; endif;
+    endif;
+  endfor;
+  for r: RegionIndex do
+    if region[r].parked then
+      if region[r].park_number = k then n := n + 1; endif;
+    endif;
+  endfor;
+  if rq_count > 0 then
+    if rq.truncated then
+      if rq.number <= k & k < rq.number + rq.length then n := n + 1; endif;
+    elsif rq.number = k then
+      n := n + 1;
+    endif;
+  endif;
+  return n;
+end;
+
 -- Table updates
 
 procedure release_regions();
@@ -297,40 +357,110 @@ begin
   undefine older;
 end;
 
--- The queue is pushed with the registered count, so a pop in the same cycle
--- does not make room. The sector at the retire unit counts as an entry.
-procedure retire_push(e: RetireEntry);
+-- Give the next n numbers
+procedure number_sectors(n: Count);
 begin
+  assert owed + n <= NUMBER_LIMIT "more numbers outstanding than the model holds";
+  owed := owed + n;
+end;
+
+-- Let number k leave, and close the gap in the ranks above it
+procedure number_leaves(k: Number);
+begin
+  assert k >= 1 & k <= owed "a sector number leaves twice";
+  for s: SlotIndex do
+    if slot[s].resident then
+      if slot[s].number > k then slot[s].number := slot[s].number - 1; endif;
+    endif;
+  endfor;
+  for r: RegionIndex do
+    if region[r].parked then
+      if region[r].park_number > k then region[r].park_number := region[r].park_number - 1; endif;
+    endif;
+  endfor;
+  if rq_count > 0 then
+    if rq.number > k then rq.number := rq.number - 1; endif;
+  endif;
+  owed := owed - 1;
+end;
+
+-- A truncated sector must leave ahead of every later one, so when number k
+-- leaves truncated, no older sector may still be open and no later one queued.
+function truncated_early(k: Number): boolean;
+begin
+  for s: SlotIndex do
+    if slot[s].resident then
+      if !slot[s].closed & slot[s].number < k then return true; endif;
+    endif;
+  endfor;
+  if rq_count > 0 then
+    if rq.truncated & rq.number > k then return true; endif;
+  endif;
+  return false;
+end;
+
+-- The queue is pushed with the registered count, so a pop in the same cycle
+-- does not make room. The sector at the retire unit counts as an entry. A
+-- refused entry is dropped and counted, a run with its length.
+procedure retire_push(e: RetireEntry);
+var dropped: Count;
+begin
+  if e.truncated then
+    assert !truncated_early(e.number) "truncated sectors leave out of number order";
+  endif;
   if rq_count = 0 & !ret_busy then
     rq := e;
     rq_count := 1;
     if e.decisions then
       region[e.region].retiring := true;
     endif;
+  else
+    if e.truncated then dropped := e.length; else dropped := 1; endif;
+    for i: 1..RUN_LIMIT do
+      if i <= dropped then number_leaves(e.number); endif;
+    endfor;
   endif;
 end;
 
-procedure retire_header(x: Sector);
+procedure retire_header(x: Sector; k: Number; truncated: boolean);
 var e: RetireEntry;
 begin
   assert live[x] "a sector retires twice";
   live[x] := false;
   undefine e;
   e.decisions := false;
+  e.truncated := truncated;
+  e.number := k;
+  if truncated then e.length := 1; endif;
   retire_push(e);
 end;
 
-procedure retire_decisions(x: Sector; r: RegionIndex; p: Pass; c: boolean);
+procedure retire_decisions(x: Sector; k: Number; r: RegionIndex; p: Pass; c: boolean);
 var e: RetireEntry;
 begin
   assert live[x] "a sector retires twice";
   live[x] := false;
   undefine e;
   e.decisions := true;
+  e.truncated := false;
+  e.number := k;
   e.sector := x;
   e.passes := p;
   e.converged := c;
   e.region := r;
+  retire_push(e);
+end;
+
+-- sectors truncated without a slot: numbered in order, queued as one run
+procedure retire_run(n: Count);
+var e: RetireEntry;
+begin
+  undefine e;
+  e.decisions := false;
+  e.truncated := true;
+  e.number := owed + 1;
+  e.length := n;
+  number_sectors(n);
   retire_push(e);
 end;
 
@@ -350,9 +480,9 @@ end;
 procedure retire_last(s: SlotIndex);
 begin
   if slot[s].pass > 1 then
-    retire_decisions(slot[s].sector, slot[s].region, slot[s].pass - 1, false);
+    retire_decisions(slot[s].sector, slot[s].number, slot[s].region, slot[s].pass - 1, false);
   else
-    retire_header(slot[s].sector);
+    retire_header(slot[s].sector, slot[s].number, false);
   endif;
   if slot[s].has_region then
     region[slot[s].region].resident := false;
@@ -380,12 +510,13 @@ begin
       region[r].dead := true;
       retire_last(s);
     elsif region[r].hd_seen then
-      retire_decisions(slot[s].sector, r, slot[s].pass, region[r].conv);
+      retire_decisions(slot[s].sector, slot[s].number, r, slot[s].pass, region[r].conv);
       region[r].resident := false;
     else
       region[r].resident := false;
       region[r].parked := true;
       region[r].park_pass := slot[s].pass;
+      region[r].park_number := slot[s].number;
     endif;
   endswitch;
   release_slot(s);
@@ -403,7 +534,7 @@ begin
     s := region[r].slot;
     assert slot[s].phase = DECODE "job completes for a sector that is not decoding";
     if region[r].conv | slot[s].pass = PASS_LIMIT then
-      retire_decisions(slot[s].sector, r, slot[s].pass, region[r].conv);
+      retire_decisions(slot[s].sector, slot[s].number, r, slot[s].pass, region[r].conv);
       region[r].resident := false;
       release_slot(s);
     else
@@ -419,7 +550,13 @@ end;
 
 procedure select_event();
 var chosen: boolean;
+var want_trunc: boolean;
+var want_start: boolean;
 begin
+  -- a count waits for a close, a start for both, pending or arriving
+  want_trunc := pend_trunc > 0 & !in_close & !pend_close;
+  want_start := requesting() & !in_close & !pend_close & in_trunc = 0 & pend_trunc = 0;
+
   chosen := true;
   if pend_close then
     ev := EV_CLOSE;
@@ -428,7 +565,11 @@ begin
     pend_close := false;
     undefine pend_close_slot;
     undefine pend_close_short;
-  elsif writer = W_WAIT & !in_close then
+  elsif want_trunc then
+    ev := EV_TRUNC;
+    ev_count := pend_trunc;
+    pend_trunc := 0;
+  elsif want_start then
     ev := EV_START;
   elsif pend_done then
     ev := EV_DONE;
@@ -497,6 +638,12 @@ begin
     if ev_valid then
       ev_slot := view2_candidate_slot;
     endif;
+  case EV_RDONE:
+    ev_valid := ret_busy;
+    if ret_busy then
+      ev_decisions := ret.decisions;
+      if ret.decisions then ev_region := ret.region; endif;
+    endif;
   else
     ev_valid := true;
   endswitch;
@@ -513,24 +660,32 @@ begin
     assert slot[s].resident & !slot[s].closed & slot[s].pass = 1 "close of a slot that is not filling";
     if ev_short then
       abort_slot(s);
-      retire_header(slot[s].sector);
+      retire_header(slot[s].sector, slot[s].number, true);
       release_slot(s);
       release_regions();
     else
       slot[s].closed := true;
     endif;
 
+  case EV_TRUNC:
+    assert !pend_close "a count is taken before the close that comes ahead of it";
+    count_owed := count_owed - ev_count;
+    retire_run(ev_count);
+
   case EV_START:
-    assert writer = W_WAIT "start taken twice";
+    assert requesting() "start taken twice";
     assert !pend_close "a start is taken before the close that comes ahead of it";
+    assert count_owed = 0 "a start is taken before the count that comes ahead of it";
     if ev_valid then
       assert free_any() & free_slot() = ev_slot "stale free slot";
       s := ev_slot;
       if slot[1 - s].resident then
         older := 1 - s;
       endif;
+      number_sectors(1);
       slot[s].resident := true;
       slot[s].sector := writer_sector;
+      slot[s].number := owed;
       slot[s].closed := false;
       slot[s].pass := 1;
       slot[s].phase := DETECT;
@@ -538,8 +693,15 @@ begin
       slot[s].queued := false;
       slot[s].has_region := false;
       slot[s].apriori_ready := false;
-      writer := W_FILL;
-      writer_slot := s;
+      -- a sector found short while it waited is closed at once, empty
+      if writer = W_DROP then
+        writer := W_IDLE;
+        writer_close_due := true;
+        writer_close_slot := s;
+      else
+        writer := W_FILL;
+        writer_slot := s;
+      endif;
       undefine writer_sector;
     else
       assert !free_any() & oldest() = ev_slot "stale oldest slot";
@@ -565,9 +727,10 @@ begin
     region[r].hd_seen := true;
     region[r].conv := ev_conv;
     if region[r].parked then
-      retire_decisions(region[r].owner, r, region[r].park_pass, ev_conv);
+      retire_decisions(region[r].owner, region[r].park_number, r, region[r].park_pass, ev_conv);
       region[r].parked := false;
       undefine region[r].park_pass;
+      undefine region[r].park_number;
     endif;
     if region[r].wr_seen then
       job_complete(r);
@@ -581,14 +744,20 @@ begin
       job_complete(r);
     endif;
 
+  -- A take of this cycle goes ahead of the clear, as the in-flight flag
+  -- gives it priority.
   case EV_RDONE:
-    assert ret_busy & !retire_streaming "retire end with no stream";
-    if ret.decisions then
-      region[ret.region].retiring := false;
+    if ev_valid then
+      if ev_decisions then
+        region[ev_region].retiring := false;
+      endif;
+      ret_busy := false;
+      -- the retire unit keeps its job until its stream ends
+      if !retire_streaming then
+        undefine ret;
+      endif;
+      release_regions();
     endif;
-    ret_busy := false;
-    undefine ret;
-    release_regions();
 
   case EV_DJOB:
     if ev_valid then
@@ -650,6 +819,8 @@ begin
   undefine ev_region;
   undefine ev_short;
   undefine ev_conv;
+  undefine ev_count;
+  undefine ev_decisions;
   undefine ev_valid;
   stage := SETTLE;
 end;
@@ -659,6 +830,7 @@ begin
   in_close := false;
   undefine in_close_short;
   undefine in_close_slot;
+  in_trunc := 0;
   in_done := false;
   undefine in_done_slot;
   in_stall := false;
@@ -705,6 +877,7 @@ begin
   pend_close := false;
   undefine pend_close_slot;
   undefine pend_close_short;
+  pend_trunc := 0;
   pend_done := false;
   undefine pend_done_slot;
   pend_rdone := false;
@@ -714,6 +887,8 @@ begin
   undefine ev_region;
   undefine ev_short;
   undefine ev_conv;
+  undefine ev_count;
+  undefine ev_decisions;
   undefine ev_valid;
   view_free := true;
   view_free_slot := 0;
@@ -729,6 +904,9 @@ begin
   writer := W_IDLE;
   undefine writer_slot;
   undefine writer_sector;
+  writer_held := 0;
+  writer_close_due := false;
+  undefine writer_close_slot;
   det := D_IDLE;
   undefine det_slot;
   undefine det_sector;
@@ -748,6 +926,8 @@ begin
   for x: Sector do
     live[x] := false;
   endfor;
+  owed := 0;
+  count_owed := 0;
   clear_inputs();
 end;
 
@@ -797,8 +977,19 @@ begin
     return true;
   case A_ASK:
     return writer = W_IDLE;
-  -- a short close comes with the next start, the case that orders them
-  case A_CLOSE_FULL, A_CLOSE_SHORT_ASK:
+  -- Counts are sent while no request is open, and held behind a request whose
+  -- sector was found short. A count held behind a request marks that sector
+  -- short. A sector with no count behind it is marked short in the write
+  -- cycle of its grant, which stands for any earlier cycle of its wait.
+  -- Counts come only while no decoder job is under way, so that they do not
+  -- multiply the decoder's states.
+  case A_COUNT:
+    if port_busy | region[0].job | region[1].job then return false; endif;
+    return (writer = W_IDLE & pend_trunc < RUN_LIMIT) | (requesting() & writer_held < RUN_LIMIT);
+  case A_DROP:
+    return writer = W_WAIT & stage = WRITE & ev = EV_START & ev_valid;
+  -- a short close may also come with the next start, which orders them
+  case A_CLOSE_FULL, A_CLOSE_SHORT, A_CLOSE_SHORT_ASK:
     return writer = W_FILL;
   case A_DET_WRITE:
     return det = D_RUN;
@@ -827,8 +1018,20 @@ begin
   case A_NONE:
   case A_ASK:
     writer_asks();
+  case A_COUNT:
+    if writer = W_IDLE then
+      in_trunc := 1;
+      count_owed := count_owed + 1;
+    else
+      writer := W_DROP;
+      writer_held := writer_held + 1;
+    endif;
+  case A_DROP:
+    writer := W_DROP;
   case A_CLOSE_FULL:
     writer_closes(false);
+  case A_CLOSE_SHORT:
+    writer_closes(true);
   case A_CLOSE_SHORT_ASK:
     writer_closes(true);
     writer_asks();
@@ -916,7 +1119,31 @@ var n_region_ok: boolean;
 var n_region: RegionIndex;
 var n_candidate: boolean;
 var n_candidate_slot: SlotIndex;
+var header_done: boolean;
+var rdone_event: boolean;
+var taken: Number;
 begin
+  -- the writer closes a short sector in the cycle after its grant, and sends
+  -- the counts it held with the close
+  if writer_close_due then
+    in_close := true;
+    in_close_short := true;
+    in_close_slot := writer_close_slot;
+    in_trunc := writer_held;
+    count_owed := count_owed + writer_held;
+    writer_held := 0;
+    writer_close_due := false;
+    undefine writer_close_slot;
+  endif;
+
+  -- A retire without decisions holds no region, so its end clears the
+  -- in-flight flag here and raises no event.
+  header_done := false;
+  rdone_event := false;
+  if in_rdone then
+    if ret.decisions then rdone_event := true; else header_done := true; endif;
+  endif;
+
   -- views are taken from the tables as they stand in this cycle
   undefine n_free_slot;
   undefine n_oldest;
@@ -973,13 +1200,29 @@ begin
     stage := SELECT;
   endswitch;
 
-  -- retire job handshake; the push above saw the count before this pop
+  -- retire job handshake; the push above saw the count before this take
+  -- A run hands out one header per take and is popped with its last. A take
+  -- goes ahead of a clear in the same cycle.
+  if header_done then
+    ret_busy := false;
+    undefine ret;
+  endif;
   if pop then
+    taken := rq.number;
     ret := rq;
+    undefine ret.truncated;
+    undefine ret.number;
+    undefine ret.length;
     ret_busy := true;
     retire_streaming := true;
-    rq_count := 0;
-    undefine rq;
+    if rq.truncated & rq.length > 1 then
+      rq.number := rq.number + 1;
+      rq.length := rq.length - 1;
+    else
+      rq_count := 0;
+      undefine rq;
+    endif;
+    number_leaves(taken);
   endif;
 
   -- dec_rd_last clears the stream flag directly
@@ -995,6 +1238,10 @@ begin
     pend_close := true;
     pend_close_slot := in_close_slot;
     pend_close_short := in_close_short;
+  endif;
+  if in_trunc > 0 then
+    assert pend_trunc + in_trunc <= RUN_LIMIT "count sum beyond the model";
+    pend_trunc := pend_trunc + in_trunc;
   endif;
   if in_done then
     assert !pend_done "done lost";
@@ -1012,7 +1259,7 @@ begin
       pend_wr[r] := true;
     endif;
   endfor;
-  if in_rdone then
+  if rdone_event then
     assert !pend_rdone "retire end lost";
     pend_rdone := true;
   endif;
@@ -1076,9 +1323,32 @@ invariant "retired decisions come from one complete job"
           & region[ret.region].content_pass = ret.passes
           & region[ret.region].content_conv = ret.converged));
 
+-- Numbers and order
+
+invariant "every number that has not left is held exactly once"
+  forall k: Number do
+    k >= 1 -> holders(k) = (k <= owed ? 1 : 0)
+  endforall;
+
+invariant "no count is lost"
+  count_owed = pend_trunc + trunc_in_processor();
+
+-- Retire in flight
+
+invariant "no two retires in flight"
+  retire_streaming -> ret_busy;
+
+invariant "a retire end event belongs to an ended retire with decisions"
+  (pend_rdone | (stage != SELECT & stage != SETTLE & ev = EV_RDONE))
+    -> (ret_busy & !retire_streaming & ret.decisions);
+
+invariant "a retire with decisions keeps its region until its event"
+  (((ret_busy | retire_streaming) & ret.decisions) -> region[ret.region].retiring)
+  & ((rq_count > 0 & rq.decisions) -> region[rq.region].retiring);
+
 -- Progress
 
-liveness "every captured event and every start is taken"
-  stage = SELECT & writer != W_WAIT
-  & !pend_close & !pend_done & !pend_rdone
+liveness "every captured event, count and start is taken"
+  stage = SELECT & !requesting() & !writer_close_due
+  & !pend_close & pend_trunc = 0 & !pend_done & !pend_rdone
   & forall r: RegionIndex do !pend_hd[r] & !pend_wr[r] endforall;
