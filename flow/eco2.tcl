@@ -99,6 +99,12 @@ dict for {name slew} $slow_drivers {
 }
 puts "eco2: [dict size $slow_drivers] clock drivers with a sink over $::env(ECO2_CLOCK_SLEW) ps at SS"
 
+# Repair slew and capacitance on the extracted wires
+# The first ECO repairs them on estimated wires. On run r26's routed block
+# ten pins were still over the 320 ps slew limit: a BUFx5 driving the scan
+# enable of 59 leaf gates, three hold delay cells and an inverter.
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+
 # Repair setup, then hold at both corners
 # Setup is repaired by sizing and buffering, never by removing a buffer: the
 # three delay cells on each of run r23's two setup misses were added for
