@@ -74,7 +74,7 @@ FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/common.sdc sdc/interfaces.sdc
 
-.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 finish gds views
+.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 eco3 finish gds views
 
 # Repair hold on the restitched chains with delay cells sized from the timed shortfall
 hold: restitch
@@ -144,9 +144,19 @@ eco2: eco_route
 		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco2.tcl
 
-finish: eco2
+# Repeat the second round on its own result
+eco3: eco2
+	@$(STAGE) eco3 $(LOGS)/7_5_eco3.log \
+		"$(FLOW_DIR)/7_4_eco2.odb $(FLOW_DIR)/7_4_eco2.spef flow/eco3.tcl flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_5_eco3.odb" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
+		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) \
+		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		/usr/bin/time -v $(OPENROAD) flow/eco3.tcl
+
+finish: eco3
 	@$(STAGE) finish $(LOGS)/8_finish.log \
-		"$(FLOW_DIR)/7_4_eco2.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_5_eco3.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef" \
 		$(BASE_ENV) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/finish.tcl
 
