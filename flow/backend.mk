@@ -144,13 +144,17 @@ eco2: eco_route
 		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco2.tcl
 
-# Repeat the second round on its own result
+# Repeat the second round on its own result, without touching the clock
+# The clock drivers are left as the second round sized them, so that no
+# clock net is routed again after the last timing repair.
+ECO3_CLOCK_SLEW := 1000
+
 eco3: eco2
 	@$(STAGE) eco3 $(LOGS)/7_5_eco3.log \
 		"$(FLOW_DIR)/7_4_eco2.odb $(FLOW_DIR)/7_4_eco2.spef flow/eco3.tcl flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/7_5_eco3.odb" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
-		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) \
+		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) \
 		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco3.tcl
 

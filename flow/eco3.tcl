@@ -3,7 +3,9 @@
 # the new clock wires move slack. In run r26 setup went from +26.6 ps before
 # that route to -9.2 ps after it, on the input path from dec_wr_tag[0] to a
 # leaf gate enable. This round runs the second round's script again on its
-# result, with the stage's file names and labels moved on by one.
+# result, with the stage's file names and labels moved on by one, and make
+# gives it a clock slew threshold that no sink reaches, so that it sizes no
+# clock driver and routes no clock net again.
 set source_file [open $::env(FLOW_SCRIPTS)/eco2.tcl]
 set script [read $source_file]
 close $source_file
