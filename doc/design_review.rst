@@ -108,12 +108,16 @@ The table after the findings gives the state of each.
      - the project's insertion-delay script on a trial tree of the placed
        trial netlist, then on every routed run
    * - R8
-     - clock gates inferred by bit, run r07: 2.4% of flops clocked in idle;
-       ``make idle-ratio`` on the routed netlist of run r23 with its
-       extracted parasitics gives 11.6% of full-load power (5.777 of
-       49.987 mW), after the clock buffers below the leaf gates became LVT;
-       run r21 with SLVT buffers there gave 16.0%
-     - covered
+     - Request buffers for every master at every bank (about 5,650 flops) and
+       the other bank registers stay clocked in idle, about a third of all
+       flops. Clock power does not depend on data, so the idle ratio exceeds
+       15% unless clock power is under 43% of full load.
+     - serious
+     - One request register per master with the grant returned in the same
+       cycle, bank clock gates open only while a request is in flight, one
+       gate on every SRAM clock pin, and at most 10% of flops clocked in idle.
+     - an early idle estimate from the first synthesized netlist, then the
+       project's idle-ratio script on the idle and sustained runs
    * - R9
      - Counted from the design's own structures the block has about 18,000
        flops, 13,000 to 15,000 um2 of cells and perhaps 75,000 instances,
@@ -322,7 +326,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        240.5 ps and 30.6 ps (run r24, after the second post-route ECO round:
        the same clk_det figures, clk_smp 240.4 ps and 30.6 ps; release
        build r25: clk_det 433.2 ps and 59.3 ps, clk_smp 240.4 ps and
-       30.5 ps); the third attempt
+       30.5 ps; run r26: clk_det 404.3 ps and 58.7 ps, clk_smp 250.6 ps and
+       26.6 ps); the third attempt
        (run r22, bank registers fenced low, shared runs, larger root gates)
        reached 396.4 ps at the tree stage; the retire registers are fenced
        at the mouth of channel 8
@@ -335,8 +340,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        in leakage of the SLVT buffers below the shut leaf gates and 1.91 mW
        in the branches behind the root gates; with those buffers in LVT,
        run r23 gives 11.6% (5.777 of 49.987 mW), run r24 11.6% (5.780 of
-       49.995 mW) and the release build r25 11.6% (5.779 of 49.994 mW),
-       within the 15% limit
+       49.995 mW), the release build r25 11.6% (5.779 of 49.994 mW) and run
+       r26 11.4% (5.649 of 49.439 mW), within the 15% limit
      - covered
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
@@ -372,9 +377,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        from seed 1 took 3,405 s), and on the routed netlist of run r24 the
        workload runs from seed 2 (3,434 s) and from closed gates pass, and
        the other 34 runs pass there too (workload from seed 1 3,126 s), so
-       all 36 pass on r24's routed netlist; r25's netlist has had only the
-       sign-off gate-level simulation (24 of 24)
-     - covered on r24's routed netlist
+       all 36 pass on r24's routed netlist; r25's and r26's netlists have
+       had only the sign-off gate-level simulation (24 of 24); all 36 pass
+       on the synthesized netlist of the RTL of r26 (commit 25402c6)
+     - covered on r24's routed netlist and on r26's synthesized netlist
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
        states with ``scan_clk`` static
@@ -399,14 +405,15 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
    * - R23
      - as R16, with every enable flop and clock-gate latch starting at 0
        (the closed-gate start of ``make gate-bench``), all 12 runs on r24's
-       routed netlist
-     - covered on r24's routed netlist
+       routed netlist and on the synthesized netlist of r26's RTL
+     - covered on r24's routed netlist and on r26's synthesized netlist
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
        netlist of run r23 with SDF delays, both tester habits: FF passes, SS
        misses a full pulse by up to 7 ps at five clk_det registers (run r21:
        4 ps at three; run r24: as r23, 546 to 553 ps against 553 ps; the
-       release build r25: 547 to 552 ps), because the falling edge gains
+       release build r25: 547 to 552 ps; run r26: 549 to 553 ps at four),
+       because the falling edge gains
        44.5 ps on the rising one through the tree's buffers
      - open, listed in the pending items
    * - R25
@@ -419,6 +426,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        over 60 ps (worst 58.4 ps of 37,315); in the release build r25 no
        register clock pin is over 60 ps (worst 55.8 ps), but six leaf-gate
        clock pins on one run net reach 66.4 ps, because the round enlarged
-       their driver by one step and did not measure it again
-     - covered at registers; open at six leaf gates, listed in the pending items
+       their driver by one step and did not measure it again; in run r26
+       eight leaf-gate clock pins on the net of clk_pad_295 reach 64.7 ps
+       (the third ECO round leaves clock drivers alone)
+     - covered at registers; open at eight leaf gates, listed in the pending items
 

@@ -8,15 +8,14 @@ decoder, with which it exchanges LLRs and hard decisions. The ports,
 registers and protocols are specified in *Faial-DET interface*, and the sizes
 and margins are derived in *Faial-DET budgets*.
 
-These notes describe release 1.0, which the sign-off command signs off
-with and without its release bars. The project's own items that it still
-misses are listed in ``signoff/pending`` with their figures, and the ones
-that concern you are repeated below (the ``clk_det`` insertion delay and
-the OCC pulse at SS). The figures come from run r25, the release build
-(``make signoff`` from a clean checkout of the release commit, with both
-post-route ECO rounds) of the four-detector block with 80 scan chains, or
-from runs r23, r24 and r21 before it, and each names the run that produced
-it. Where a figure is still that of run r18
+These notes describe the block as laid out in run r26, with the ingress,
+retire and APB paths mended after release 1.0. The project's own items that
+it still misses are listed in ``signoff/pending`` with their figures, and
+the ones that concern you are repeated below (the ``clk_det`` insertion
+delay and the OCC pulse at SS). The figures come from run r26 (``make
+signoff`` from a clean checkout, with the three post-route ECO rounds) of
+the four-detector block with 80 scan chains, or from runs r25, r24, r23 and
+r21 before it, and each names the run that produced it. Where a figure is still that of run r18
 (three detectors, 64 chains), the text says so.
 
 Hand-off views
@@ -94,7 +93,7 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-The pin order of runs r21, r23, r24 and r25 (``faial_det_pins.csv``, the same file in all four) has these counts.
+The pin order of run r26 (``faial_det_pins.csv``) has these counts, the same as in runs r21 to r25.
 
 Clocks
 ------
@@ -124,12 +123,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-hand-off views of run r25 give it in ``faial_det_latency.csv`` (the mean of
+hand-off views of run r26 give it in ``faial_det_latency.csv`` (the mean of
 the early and late arrivals on the extracted parasitics). The earliest and
 latest registers come from the clock report at SS (``make clock-report`` on
 the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r25
+.. list-table:: Clock latency of run r26
    :header-rows: 1
 
    * - clock port
@@ -137,16 +136,16 @@ the routed and extracted database, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 396.5 ps
-     - 262.0 ps
-     - 373.9 to 433.2 ps
+     - 372.0 ps
+     - 245.9 ps
+     - 345.5 to 404.3 ps
    * - ``clk_smp``
-     - 233.1 ps
-     - 146.8 ps
-     - 209.9 to 240.4 ps
+     - 237.0 ps
+     - 150.6 ps
+     - 224.0 to 250.6 ps
    * - ``pclk``
-     - 138.9 ps
-     - 85.3 ps
+     - 182.5 ps
+     - 109.3 ps
      -
 
 The views do not list ``scan_clk``. Run r18 measured its mean in shift at
@@ -156,9 +155,9 @@ arrival that the flow's session finds, as the run record *r18 Hand-off
 results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r25 misses that
-limit, and its latest register (a detector 2 register) sees the clock
-433.2 ps after the port.
+OCC and root gate included, to match the decoder's tree. Run r26 misses that
+limit, and its latest register (a detector 1 register) sees the clock
+404.3 ps after the port.
 
 Port timing
 -----------
@@ -326,14 +325,14 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r25 (``make occ-pulse``, routed netlist with the
+The pulse simulation of run r26 (``make occ-pulse``, routed netlist with the
 extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
 latest register of every branch it finds exactly two pulses per capture,
 their rising edges one period apart. At FF every phase is full with both
-habits. At SS five clk_det registers (in the four detectors and in the
-retire unit) see low phases of 547 to 552 ps, rounded, against the 553 ps that a full
-pulse needs, because the tree delays their falling edge more than their
+habits. At SS four clk_det registers (in detectors 0, 1 and 2, and the
+``dec_rd_valid`` register) see low phases of 549 to 553 ps, rounded, against
+the 553 ps that a full pulse needs, because the tree delays their falling edge more than their
 rising edge, and the specification's pulse limit is not met there. Along
 the path to the worst of them, the slow-corner falling edge arrives 44.5 ps
 later than the rising edge after the 16 buffers and gates of the tree
@@ -376,7 +375,7 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r25 measures 11.6% (5.779 of 49.994 mW at SS),
+sustained workload. Run r26 measures 11.4% (5.649 of 49.439 mW at SS),
 within the limit, after the clock buffers below the leaf gates became LVT
 (run r21, with SLVT buffers there, measured 16.0%).
 

@@ -8,33 +8,42 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of release 1.0 (run r25)](runs/r25_route.png)
+![Routed block of run r26](runs/r26_route.png)
 
-**Release 1.0 is commit 59bfd79, and the sign-off command signs it off.**
-Run r25 is `make signoff THREADS=12` in a clean clone of that commit with
-an empty build folder, followed by `signoff run signoff/faial_det.toml
---release` on the database that it built (record *r25 Release build from a
-clean checkout and the release sign-off*). Both sign-off runs end SIGNOFF
-PASS with 28 groups passed in func, shift and capture at SS and FF, setup
-+15.8 ps and hold +2.9 ps, and every figure within 2% of `runs/signoff.csv`;
-lock, frozen, antenna, rebuilt, levels and faults were not applicable (lock
-because the clone has no locked copy beside it; the lock group passes in the
-working checkout). The figures in the table below are those of r25 unless a
-row names another run.
+**The current layout is run r26, of the RTL of commit 25402c6, and the
+sign-off command does not sign it off yet.** Commit 25402c6 mends three faults at the
+ports of release 1.0 (commit 59bfd79): a sector cut short after 18L-2 or
+18L-1 pairs was detected and retired as complete, a few starts a few pairs
+apart overflowed the sample FIFO and lost the whole sector behind them, and
+an APB write set up during `rst_det_n` completed with `apb_pslverr` and
+still took effect. Tests in the top-level bench fail on 59bfd79 and pass
+now. Run r26 is `make signoff THREADS=12` from a clean clone of 25402c6,
+pulled on the way to c6f14d7, whose commits change only the post-route ECO
+rounds, so that only those stages and the ones after them ran again (record
+*r26 Layout of the mended ingress, retire and APB paths*). Its sign-off run,
+`signoff run signoff/faial_det.toml --record` on the routed database,
+fails the rtl group, and had not finished its timing, power, IR, grid,
+routing and electrical groups at hand-in; the groups that it finished other
+than rtl pass (size, structure, design, bench, coverage, equiv, gatesim 24
+of 24, crossings, mutants, DRC, placement and LVS). The figures in the
+table below are those of r26 unless a row names another run. Release 1.0
+(commit 59bfd79, run r25) stays the signed-off release, with the three
+faults above; r26 is not a release until a sign-off run passes on it.
 
-The release is signed off by the sign-off command, but it does not meet
-every limit of the specification. Four of the project's own items stay open
-in `signoff/pending`, each with its figure and cause: clk_det insertion delay
-(433.2 ps against 350 ps, three attempts), the OCC low phase at SS at five
-clk_det registers (547 to 552 ps against 553 ps), six leaf-gate clock pins
-over 60 ps at TT (worst 66.4 ps; every register and SRAM clock pin is within
-60 ps), and the mutant survivors (three, and at the release bar a fourth
-that only the gate-level simulation catches). What is closed on r25: the
-sign-off groups above, detailed routing, DRC and LVS, slew and capacitance,
-static IR drop, the idle ratio (11.6%), clk_det skew and both clk_smp
-limits, the gate-level bench in sign-off (24 of 24), scan shift through all
-80 chains, the four-state reset check, the two throughput goals (2.000 and
-2.219 passes per sector) and the outline.
+The rtl group finds 83 registers, in detector 2's prior fetch and LLR
+requests and in four fields of the sector manager's tables, whose next
+states differ from the RTL in its random runs, while the final netlist is
+proved equal to the synthesized one and the bench passes on both. The cause
+is not found; the row `rtl:registers` of `signoff/pending` holds it, and it
+is the next work, with a full sign-off run of r26's database. The project's
+own items that stay open are also in `signoff/pending`: clk_det insertion
+delay (404.3 ps against 350 ps, three attempts), the OCC low phase at SS at
+four clk_det registers (549 to 553 ps against 553 ps), eight leaf-gate clock
+pins over 60 ps at TT (worst 64.7 ps), and the mutant survivors. What is
+closed on r26: detailed routing with no router marker, scan shift through
+all 80 chains, the four-state reset check, the idle ratio (11.4%), the SLVT
+share, clk_det skew and both clk_smp limits, the two throughput goals (2.000
+and 2.219 passes per sector) and the outline.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -45,11 +54,13 @@ its sector is forced out, the reset `SEGMENT_LEN` of 128, 80 scan ports, the
 bank enables folded into the registers' own leaf gates, and the load enables
 that shut the leaf gates in idle (the idle breakdown of run r18). An RTL
 change from now on needs a reason from a report, a review finding or a
-failing test.
+failing test. Commit 25402c6 is such a change: the three faults above, each
+with a failing test. It deepens the sample FIFO from 16 to 32 words and
+keeps the outline.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r25` are records in `runs/`,
+Figures name the run that made them: `r05` to `r26` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -61,33 +72,33 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r25 (sign-off gatesim) | r25, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on r24's routed netlist, and 36 of 36 on the frozen RTL's synthesized netlist; not run on r25's netlist, which differs from r24's in its hold and ECO cells, beyond the sign-off gate-level simulation | r24, r25, own, `make gate-bench` | met on r24's netlist |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 with the gate-level simulation; 27 of 30 and 19 of 20 by the RTL bench alone, which binds at the release bar (85% and 70%) | r25, sign-off, release run | met |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r26 (sign-off gatesim) | r26, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the synthesized netlist of 25402c6, the RTL of r26; r26's routed netlist has had only the sign-off gate-level simulation; 36 of 36 on r24's routed netlist of the RTL before 25402c6 | r26, own, `make gate-bench` | met on the synthesized netlist |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r26, sign-off; bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
-| planned size | 100,000 cells, synthesis at most 1.5 times | 131,208 cells with ABC buffers (r20, with four complex cells kept out: 136,757) | r19 | within the bar |
+| planned size | 100,000 cells, synthesis at most 1.5 times | 139,163 cells from the synthesis of 25402c6 (r26; r20: 136,757) | r26, r19 | within the bar |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
-| clk_det setup at placement | no worse than -59 ps | +6.0 ps | r19 | met |
-| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 457, ordered again after the tree | r23 | met |
-| scan shift through every chain | every chain flushes | 80 of 80 on r25's routed database | r25, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r25 | r25, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,524 behind two, 1,609 behind one) | r25, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 433.2 ps on the routed, extracted block (r23 and r24: 433.4 ps); trunk 272.0 ps against 155 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r25, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 59.3 ps on the routed, extracted block | r25, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 240.4 ps, 30.5 ps on the routed, extracted block | r25, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | register clock pins: 0 of 35,907 over 60 ps, worst 55.8 ps (sign-off clocks group); every clock pin, SRAMs and gates included: 6 of 37,315 over 60 ps, worst 66.4 ps, six leaf gates on one run net whose driver the second ECO round enlarged by one step too few (r24: 0 over, worst 58.4 ps) | r25, sign-off, own, `make clock-slew` | met at registers and SRAMs; open at six leaf gates |
-| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r23 | met before routing |
-| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.3 ps, hold -27.4 ps on 8 endpoints, for the post-route ECO (global-route estimate) | r23 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after 7 passes (25 minutes), 0 after the ECO route and 0 after the second ECO round's incremental route (6 passes); the sign-off routing check passes | r25, sign-off | met |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +15.8 ps (func and capture, SS), hold +2.9 ps (capture, FF; func and shift +9.3 ps), after the second post-route ECO round (r24: +21.4 ps and +2.7 ps) | r25, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, rtl and crossings pass | r25, sign-off | met |
-| SLVT share | at most 25% of instances | 2.3% of r25's 143,593 instances | r25, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 11.6% on r25's routed netlist with its parasitics (5.779 of 49.994 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r25, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed) | r25, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met; every scan input buffered | r25, sign-off | met |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS five clk_det registers see low phases of 547 to 552 ps against 553 ps, with both habits (r23 and r24: 546 to 553 ps), because the tree delays the falling edge by 44.5 ps more than the rising one | r25, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | DRC: no judged marker in the sampled windows; LVS passes; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r25, sign-off | met |
+| clk_det setup at placement | no worse than -59 ps | +2.7 ps (r19: +6.0 ps) | r26 | met |
+| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 463, ordered again after the tree | r26 | met |
+| scan shift through every chain | every chain flushes | 80 of 80 on r26's routed database | r26, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r26 | r26, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,570 behind two, 1,624 behind one) | r26, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 404.3 ps on the routed, extracted block (r25: 433.2 ps); trunk 242.3 ps against 155 ps, multiplexer and root gate 78.5 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r26, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 58.7 ps on the routed, extracted block | r26, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 250.6 ps, 26.6 ps on the routed, extracted block | r26, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 8 of 38,038 over 60 ps, worst 64.7 ps, eight leaf gates on the net of `clk_pad_295`, a driver that the third ECO round leaves alone (r25: 6 over, worst 66.4 ps); register clock pins in r25: 0 over, worst 55.8 ps (sign-off clocks group; not finished for r26 at hand-in) | r26, r25, sign-off, own, `make clock-slew` | open at eight leaf gates |
+| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r26 | met before routing |
+| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
+| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds (r26); the sign-off routing check passed on r25 and had not finished for r26 at hand-in | r26, r25 | met at the router |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | r26: the sign-off timing groups had not finished at hand-in; the flow's final report reads clk_det setup +26.6 ps and hold +29.8 ps at SS (not a sign-off figure). r25: setup +15.8 ps, hold +2.9 ps (sign-off) | r26, r25 | not judged for r26 |
+| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails, with 83 registers of detector 2 and the sector manager differing from the RTL in the check's random runs (row `rtl:registers` of `signoff/pending`, cause not found) | r26, sign-off | open (rtl) |
+| SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | r25: VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed); not finished for r26 at hand-in | r25, sign-off | met on r25 |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | r26: 0 slew, capacitance or fanout violations in the flow's report after the third ECO round (the second round now repairs them on extracted wires); the sign-off electrical group had not finished at hand-in; r25: met | r26, r25 | met on r25 |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 549 to 553 ps against 553 ps, with both habits (r25: five, 547 to 552 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r26, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | r26: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r26, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -103,14 +114,14 @@ also need the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan check, beside `signoff run --only lock,design,bench,coverage,mutants`, the reference-model and unit tests and the OCC pulse simulation on the RTL; then the capture-exception check and the failing cases of the floorplan and capture checks |
-| `make signoff` | builds the block to its GDS (routing sessions and both post-route ECO rounds included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report and the clock-pin slew report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side; `SIGNOFF_ARGS=--record` makes the sign-off run renew `runs/signoff.csv` |
+| `make signoff` | builds the block to its GDS (routing sessions and the three post-route ECO rounds included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report and the clock-pin slew report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side; `SIGNOFF_ARGS=--record` makes the sign-off run renew `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make bench-later-case` | shows the later-pass run failing on a manager that ignores the rule |
 | `make gate-bench GATE_NETLIST=F` | the bench on a gate-level netlist from random states and from closed clock gates; `make gate-bench-case` shows it failing |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
-| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, and `eco2` repairs what that route left (setup, hold, slow clock edges) and routes only the nets it changes |
+| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco3 finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and routes only the nets it changes, and `eco3` runs `eco2`'s script once more on its result, leaving the clock drivers alone |
 | `make clock-report` | insertion delay, skew, gates in front of each sink and the latest path by stage for each fast domain (`CLOCK_DATABASE`, and `CLOCK_SPEF` for a routed one) |
 | `make clock-slew` | clock-pin slew at the typical corner (a report: it prints the count over 60 ps and the ten worst pins, and does not fail) |
 | `make clock-tree-picture` | a picture of the clk_det tree above its leaf gates |
@@ -125,10 +136,10 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit 364ac8e (the release record) with an empty home folder passed all 12
-checks in 1,401 s (23 minutes), on a machine with a side job running; one
-of commit fc6f1ff on an idle machine took 1,164 s (19 minutes), inside the
-20 minutes that the requirements aim at. Make `build/` a link to a cache
+commit 1dfe6a2 (the mended RTL with its tests and documents) with an empty
+home folder passed all 12 checks in 1,309 s (22 minutes), beside the route
+of run r26; one of commit fc6f1ff on an idle machine took 1,164 s
+(19 minutes), inside the 20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
 
