@@ -93,9 +93,8 @@ Sign-off
 
 The sign-off run of ``make signoff`` (``signoff run
 signoff/faial_det.toml --record``) started when the GDS was written. At hand-in
-it had judged these groups, and was still running the timing, power, IR,
-grid, routing and electrical groups, whose results this record does not
-have::
+it had judged these groups, and was still running the IR, routing, clocks,
+SDC and record groups, whose results this record does not have::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 45 s
@@ -112,6 +111,17 @@ have::
    FAIL  rtl          5 of 6 items passed, 2933 s
            fail registers: 11851 of 36333 registers' next states differ from the RTL: det_llr_req_addr[28], det_llr_req_addr[29], det_llr_req_addr[30], det_llr_req_addr[31], det_llr_req_addr[32] and 11846 more
    PASS  lvs          7 of 7 items passed, 3054 s
+   PASS  power        5 of 5 items passed, 3182 s
+   PASS  grid         7 of 7 items passed, 3587 s
+   PASS  macros       7 of 7 items passed, 3881 s
+   PASS  parasitics   3 of 3 items passed, 4207 s
+   PASS  electrical   19 of 19 items passed, 4207 s
+   PASS  slack        63 of 63 items passed, 4220 s
+   PASS  corners      14 of 14 items passed, 4220 s
+
+The slack reports give setup +29.6 ps (func and capture at SS; shift
++90.6 ps) and hold +4.1 ps (func and capture at FF; shift +10.0 ps). Paths
+through the SRAMs are estimates on its typical-only model.
 
 The rtl group compares the final netlist with the RTL. Of the 11,851
 registers it names, 83 differ in its random runs, all in detector 2's prior
@@ -149,9 +159,6 @@ Own checks
    * - hand-off views
      - written (``make views`` PASS, 1,716 s); the pin order has the counts of r21 to r25, and the latency table gives clk_det 372.0 and 245.9 ps, clk_smp 237.0 and 150.6 ps, pclk 182.5 and 109.3 ps (SS and FF)
 
-The flow's own timing report of the final database reads setup +26.6 ps
-and hold +29.8 ps for clk_det at SS (``8_final_timing.txt``); these are not
-sign-off figures.
 
 Gate-level bench
 ----------------
@@ -169,7 +176,10 @@ r26's routed netlist, beyond the sign-off gate-level simulation.
      - r26
    * - verdict
      - SIGNOFF PASS (28 passed)
-     - rtl group FAIL, later groups not finished at hand-in
+     - rtl group FAIL, IR, routing, clocks, SDC and record not finished at hand-in
+   * - setup, hold
+     - +15.8 ps, +2.9 ps
+     - +29.6 ps, +4.1 ps
    * - completed and pool passes per sector
      - 2.000, 2.219
      - 2.000, 2.219
@@ -196,6 +206,5 @@ What was not run
 ----------------
 
 The release sign-off (``--release``) was not run on r26. The sign-off run's
-timing, power, IR, grid, routing, electrical and record groups had not
-finished at hand-in. The gate-level bench was not run on r26's routed
+IR, routing, clocks, SDC and record groups had not finished at hand-in. The gate-level bench was not run on r26's routed
 netlist.

@@ -22,10 +22,12 @@ pulled on the way to c6f14d7, whose commits change only the post-route ECO
 rounds, so that only those stages and the ones after them ran again (record
 *r26 Layout of the mended ingress, retire and APB paths*). Its sign-off run,
 `signoff run signoff/faial_det.toml --record` on the routed database,
-fails the rtl group, and had not finished its timing, power, IR, grid,
-routing and electrical groups at hand-in; the groups that it finished other
-than rtl pass (size, structure, design, bench, coverage, equiv, gatesim 24
-of 24, crossings, mutants, DRC, placement and LVS). The figures in the
+fails the rtl group, and had not finished its IR, routing, clocks, SDC and
+record groups at hand-in. Every other group that it finished passes: size,
+structure, design, bench, coverage, equiv, gatesim 24 of 24, crossings,
+mutants, DRC, placement, LVS, power, grid, macros, parasitics, electrical,
+corners, and slack in func, shift and capture at SS and FF (setup
++29.6 ps, hold +4.1 ps). The figures in the
 table below are those of r26 unless a row names another run. Release 1.0
 (commit 59bfd79, run r25) stays the signed-off release, with the three
 faults above; r26 is not a release until a sign-off run passes on it.
@@ -91,12 +93,12 @@ placement or global-route parasitics.
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r26 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
 | detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds (r26); the sign-off routing check passed on r25 and had not finished for r26 at hand-in | r26, r25 | met at the router |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | r26: the sign-off timing groups had not finished at hand-in; the flow's final report reads clk_det setup +26.6 ps and hold +29.8 ps at SS (not a sign-off figure). r25: setup +15.8 ps, hold +2.9 ps (sign-off) | r26, r25 | not judged for r26 |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +29.6 ps (func and capture, SS), hold +4.1 ps (func and capture, FF; shift +10.0 ps), after the third post-route ECO round (r25: +15.8 ps and +2.9 ps) | r26, sign-off | met |
 | size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails, with 83 registers of detector 2 and the sector manager differing from the RTL in the check's random runs (row `rtl:registers` of `signoff/pending`, cause not found) | r26, sign-off | open (rtl) |
 | SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
 | idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
 | static IR drop | 3% per rail | r25: VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed); not finished for r26 at hand-in | r25, sign-off | met on r25 |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | r26: 0 slew, capacitance or fanout violations in the flow's report after the third ECO round (the second round now repairs them on extracted wires); the sign-off electrical group had not finished at hand-in; r25: met | r26, r25 | met on r25 |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round now repairs slew on extracted wires, where r26's first route had left ten pins over 320 ps | r26, sign-off | met |
 | OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 549 to 553 ps against 553 ps, with both habits (r25: five, 547 to 552 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r26, own, `make occ-pulse` | open |
 | DRC, LVS, antennas | clean | r26: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r26, sign-off | met |
 
