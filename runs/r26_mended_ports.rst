@@ -134,8 +134,13 @@ one, the bench passes on the final netlist (gatesim, 24 of 24), and
 random and closed-gate starts. The random runs start the registers that the
 check cannot pair (230 of the RTL, 160 of the netlist) from different
 states, which can spread into the paired ones, but this has not been shown.
-The cause is not found, and the row ``rtl:registers`` of
-``signoff/pending`` holds it. Because the run fails, its ``--record`` did
+A second draw of the check alone (``signoff run --only rtl --seed 2``)
+left 238 registers of the RTL without a partner, a different set, and found
+325 registers differing, now in the LLR requests and prior fetch of all
+four detectors and in the manager's detector table, ``older`` and
+``stream_slot``. The differing set follows the draw, and the LLR request
+path of every detector is in it. The cause is not found, and the row
+``rtl:registers`` of ``signoff/pending`` holds it. Because the run fails, its ``--record`` did
 not renew ``runs/signoff.csv``, which still holds r24's figures.
 
 Own checks
