@@ -87,3 +87,24 @@ bench-later-case:
 	else \
 	    echo "bench-later-case: FAIL, the later-pass run did not fail on the ignored rule"; exit 1; \
 	fi
+
+# Lockstep check of a netlist against the RTL (outside CI)
+LOCKSTEP_NETLIST ?= $(FLOW_DIR)/1_synth.v
+LOCKSTEP_DIR     ?= build/lockstep
+LOCKSTEP_JOBS    ?= 4
+.PHONY: lockstep
+lockstep:
+	@LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) bash tb/lockstep/lockstep.sh $(LOCKSTEP_NETLIST) $(LOCKSTEP_DIR)
+
+# Show the lockstep check failing on a netlist with two flops' data swapped
+.PHONY: lockstep-case
+lockstep-case:
+	@mkdir -p $(LOCKSTEP_DIR)/case
+	@python3 tests/cases/lockstep_swapped_flop.py $(LOCKSTEP_NETLIST) $(LOCKSTEP_DIR)/case/netlist.v
+	@LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_BENCH="+test=detect +test=evict" LOCKSTEP_RANDOM="2:1" LOCKSTEP_CYCLES=50000 \
+	    bash tb/lockstep/lockstep.sh $(LOCKSTEP_DIR)/case/netlist.v $(LOCKSTEP_DIR)/case/run | tee $(LOCKSTEP_DIR)/case/lockstep.log; \
+	if grep -q "^FAIL lockstep: a run differs" $(LOCKSTEP_DIR)/case/lockstep.log; then \
+	    echo "lockstep-case: the check failed on the swapped flops, as it must"; \
+	else \
+	    echo "lockstep-case: FAIL, the check did not fail on the swapped flops"; exit 1; \
+	fi
