@@ -347,7 +347,7 @@ and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
 VSS points on the four-detector outline (run r21).
 
-.. list-table:: Static IR drop and power of run r25 (sign-off run)
+.. list-table:: Static IR drop and power of run r26 (sign-off run)
    :header-rows: 1
 
    * - rail
@@ -355,16 +355,16 @@ VSS points on the four-detector outline (run r21).
      - static drop at the worst instance
      - limit
    * - VDD
-     - 103.5 mW (44.8 mW in standard cells, 58.8 mW in the SRAMs)
-     - 8.4 mV (1.21%)
+     - 103.1 mW (44.3 mW in standard cells, 58.8 mW in the SRAMs)
+     - 7.6 mV (1.08%)
      - 3%
    * - VSS
      - the return of the same current
-     - 8.9 mV (1.27%)
+     - 6.7 mV (0.95%)
      - 3%
 
-The power of the four-detector block under the same workload is 50.0 mW in
-standard cells at SS (run r25's idle-ratio check, SRAMs left out).
+The power of the four-detector block under the same workload is 49.4 mW in
+standard cells at SS (run r26's idle-ratio check, SRAMs left out).
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole

@@ -139,9 +139,124 @@ left 238 registers of the RTL without a partner, a different set, and found
 325 registers differing, now in the LLR requests and prior fetch of all
 four detectors and in the manager's detector table, ``older`` and
 ``stream_slot``. The differing set follows the draw, and the LLR request
-path of every detector is in it. The cause is not found, and the row
-``rtl:registers`` of ``signoff/pending`` holds it. Because the run fails, its ``--record`` did
-not renew ``runs/signoff.csv``, which still holds r24's figures.
+path of every detector is in it. That run did not renew ``runs/signoff.csv``; the whole run below did.
+
+Whole sign-off run
+------------------
+
+The whole sign-off was run again on the same routed database, from a clone
+of e38e35b (the commits after c6f14d7 change only documents, so no stage ran
+again), with ``signoff run signoff/faial_det.toml -D flow_dir=build/faial_det
+-j 12 --record``. It ended in 7,619 s::
+
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  structure    6 of 6 items passed, 87 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  bench        18 of 18 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 321 s
+   PASS  equiv        6 of 6 items passed, 326 s
+   PASS  crossings    19 of 19 items passed, 993 s
+   PASS  gatesim      24 of 24 items passed, 1419 s
+   PASS  mutants      2 of 2 items passed, 1907 s
+   PASS  drc          3 of 3 items passed, 2197 s
+   PASS  grid         7 of 7 items passed, 2458 s
+   PASS  lvs          7 of 7 items passed, 2640 s
+   FAIL  rtl          5 of 6 items passed, 3168 s
+           fail registers: 11463 of 36345 registers' next states differ from the RTL: u_sector_manager.older, u_sector_manager.queued_before, u_sector_manager.s_phase, u_sector_manager.s_region, u_sector_manager.stream_slot and 11458 more
+           note: 219 registers of the RTL have no partner: u_decoder_port.stream.last_word[1], u_sector_manager.w_slot[0], u_sector_manager.w_region[0], u_sector_manager.w_region_number[14], u_sector_manager.w_region_number[13] and 214 more
+           note: 149 registers of the final netlist have no partner: _236032_, _236033_, _236034_, _236035_, _236036_ and 144 more
+   PASS  macros       7 of 7 items passed, 3386 s
+   PASS  power        5 of 5 items passed, 3535 s
+   PASS  parasitics   3 of 3 items passed, 3981 s
+   PASS  electrical   19 of 19 items passed, 3981 s
+   PASS  slack        63 of 63 items passed, 3990 s
+   PASS  corners      14 of 14 items passed, 3990 s
+   PASS  ir           2 of 2 items passed, 4152 s
+   PASS  constrained  26 of 26 items passed, 7028 s
+   PASS  sdc          32 of 32 items passed, 7029 s
+   PASS  clocks       27 of 27 items passed, 7029 s
+   PASS  exceptions   3 of 3 items passed, 7029 s
+   PASS  routing      5 of 5 items passed, 7619 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL faial_det (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock group had nothing to compare in the clone, which has no copy of the
+locked files beside it; the project's own lock group passes in the
+repository. The run wrote ``runs/signoff.csv`` (setup +29.6 ps, hold
++4.1 ps, 103.05 mW, cell area 26,710 um2, 139,146 synthesized cells,
+1.467 m of wire). The pending row of the rtl group was keyed
+``rtl:registers`` in this run, which is not the ``NAME:CHECK:ITEM`` form, so
+the run counted the failure as not pending and ended FAIL rather than
+OPEN; the row is now keyed ``faial_det:rtl:registers``.
+
+The rtl group
+-------------
+
+Each run of the group pairs the registers differently and names a
+different differing set: 83 registers in the first run (detector 2 and the
+manager), 325 in a second draw (``--seed 2``, all four detectors and the
+manager) and 5 here (the manager). Further runs of the group alone, each
+judging a synthesized netlist as if it were the final one (the floorplan
+database of a synthesis, so that nothing of the back end is in it):
+
+.. list-table:: The rtl group on synthesized netlists
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - synthesis of 25402c6 (r26's ``1_synth.v``)
+     - FAIL in 1,634 s: 11,983 registers not shown equal, 225 of the RTL and 155 of the netlist without a partner
+   * - synthesis of 25402c6 with ``synth -nofsm`` (no state-machine recoding)
+     - FAIL in 1,524 s: 11,814 not shown equal, 226 and 154 without a partner
+   * - synthesis of 59bfd79 (release 1.0)
+     - PASS in 829 s, every register paired; 40 of 108,515 compare points rest on random cycles
+
+So the failure arises in the synthesis of the new RTL, not in the back end,
+and not in the recoding of the ingress writer's state machine, which grew
+from three to five states. The registers left without a partner include
+ones that synthesis merges with registers that load the same value under
+the same enable and reset (``w_slot`` with ``start_slot_q``, ``job_slot_q``
+and ``djob_slot_q``; ``w_region`` with ``djob_tag_q``; ``w_region_len`` with
+``job_sector_len_q`` and ``djob_len_q``), and every differing manager field
+is loaded from ``w_slot`` or ``w_region``. A listing of the merged groups
+after Yosys' coarse synthesis finds the same groups in the RTL of 59bfd79,
+whose group passes, so the merges are not shown to be the cause. A
+simulation of the RTL alone with random inputs in every cycle (a start in
+half of the sample cycles) grants 873 slots in 20,000 clk_det cycles, against
+1,112 for 59bfd79, so the new writer's truncation without a slot still lets
+random inputs reach the slot and detector state. The cause is not found; the
+row ``faial_det:rtl:registers`` of ``signoff/pending`` holds it.
+
+Lockstep check
+--------------
+
+In place of the proof, ``make lockstep`` (``tb/lockstep/``) simulates the
+RTL and a netlist side by side on the same inputs: the 12 bench runs and
+four random-stimulus runs of 200,000 clk_det cycles, with random decoder
+returns, APB transfers, reset pulses of each domain, and long (mode 0) or
+short (mode 1) sectors. In every clk_det cycle it compares every output and
+the 1,970 flops that ``tests/cases/lockstep_registers.txt`` names: every
+register that the rtl group named as differing in its three runs, widened
+to all four detectors, and the manager, APB and ingress-writer registers
+around them. Both sides start from zero, and each register is compared
+from the first cycle in which the two agree.
+
+.. list-table:: Lockstep runs on r26
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - synthesized (``1_synth.v``)
+     - PASS: 16 of 16 runs, no output and no register differs (the runs took 7 minutes on three jobs)
+   * - routed (``final.v``)
+     - PASS: 16 of 16 runs, no output and no register differs (the workload run took 58 minutes beside the others)
+   * - ``make lockstep-case``: the synthesized netlist with the data inputs of the two ``stream_slot`` flops swapped
+     - FAIL, as it must: the detect and evict runs differ at those flops (the random run of that case does not)
+
+The lockstep check covers the flops it names and the cycles it runs; it
+does not stand for the proof over the whole state space.
 
 Own checks
 ----------
@@ -181,7 +296,7 @@ r26's routed netlist, beyond the sign-off gate-level simulation.
      - r26
    * - verdict
      - SIGNOFF PASS (28 passed)
-     - rtl group FAIL, IR, routing, clocks, SDC and record not finished at hand-in
+     - SIGNOFF FAIL: 26 passed, rtl fails
    * - setup, hold
      - +15.8 ps, +2.9 ps
      - +29.6 ps, +4.1 ps
@@ -210,6 +325,7 @@ r26's routed netlist, beyond the sign-off gate-level simulation.
 What was not run
 ----------------
 
-The release sign-off (``--release``) was not run on r26. The sign-off run's
-IR, routing, clocks, SDC and record groups had not finished at hand-in. The gate-level bench was not run on r26's routed
-netlist.
+The release sign-off (``--release``) was not run on r26. The gate-level
+bench of random and closed-gate starts (``make gate-bench``) was not run on
+r26's routed netlist; the sign-off gate-level simulation and the lockstep
+check were.

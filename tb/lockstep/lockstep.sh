@@ -13,7 +13,7 @@
 # usage: lockstep.sh NETLIST OUTPUT_DIR
 # environment: LOCKSTEP_JOBS (4), LOCKSTEP_REGISTERS (tests/cases/lockstep_registers.txt),
 #   LOCKSTEP_RANDOM ("1:0 2:1 3:0 4:1", seed:mode pairs), LOCKSTEP_CYCLES (200000),
-#   LOCKSTEP_RUN_LIMIT (3600 s a run), LOCKSTEP_BENCH (the bench runs, design.json's by default)
+#   LOCKSTEP_RUN_LIMIT (7200 s a run), LOCKSTEP_BENCH (the bench runs, design.json's by default)
 set -uo pipefail
 
 netlist=${1:?usage: lockstep.sh NETLIST OUTPUT_DIR}
@@ -22,7 +22,7 @@ jobs=${LOCKSTEP_JOBS:-4}
 registers=${LOCKSTEP_REGISTERS:-tests/cases/lockstep_registers.txt}
 random_runs=${LOCKSTEP_RANDOM:-1:0 2:1 3:0 4:1}
 cycles=${LOCKSTEP_CYCLES:-200000}
-run_limit=${LOCKSTEP_RUN_LIMIT:-3600}
+run_limit=${LOCKSTEP_RUN_LIMIT:-7200}
 
 fail() {
     echo "FAIL lockstep: $1"

@@ -11,41 +11,55 @@ SRAMs of 2048 x 39 bits in a row along the north edge.
 ![Routed block of run r26](runs/r26_route.png)
 
 **The current layout is run r26, of the RTL of commit 25402c6, and the
-sign-off command does not sign it off yet.** Commit 25402c6 mends three faults at the
-ports of release 1.0 (commit 59bfd79): a sector cut short after 18L-2 or
-18L-1 pairs was detected and retired as complete, a few starts a few pairs
-apart overflowed the sample FIFO and lost the whole sector behind them, and
-an APB write set up during `rst_det_n` completed with `apb_pslverr` and
-still took effect. Tests in the top-level bench fail on 59bfd79 and pass
-now. Run r26 is `make signoff THREADS=12` from a clean clone of 25402c6,
-pulled on the way to c6f14d7, whose commits change only the post-route ECO
-rounds, so that only those stages and the ones after them ran again (record
-*r26 Layout of the mended ingress, retire and APB paths*). Its sign-off run,
-`signoff run signoff/faial_det.toml --record` on the routed database,
-fails the rtl group, and had not finished its IR, routing, clocks, SDC and
-record groups at hand-in. Every other group that it finished passes: size,
+sign-off command does not sign it off: its rtl group fails.** Commit 25402c6
+mends three faults at the ports of release 1.0 (commit 59bfd79): a sector cut
+short after 18L-2 or 18L-1 pairs was detected and retired as complete, a few
+starts a few pairs apart overflowed the sample FIFO and lost the whole sector
+behind them, and an APB write set up during `rst_det_n` completed with
+`apb_pslverr` and still took effect. Tests in the top-level bench fail on
+59bfd79 and pass now. Run r26 is `make signoff THREADS=12` from a clean
+clone of 25402c6, pulled on the way to c6f14d7, whose commits change only
+the post-route ECO rounds, so that only those stages and the ones after them
+ran again (record *r26 Layout of the mended ingress, retire and APB paths*).
+It is a new layout from synthesis on: no ECO script or metal patch of
+release 1.0 is left out of its build. Its whole sign-off run,
+`signoff run signoff/faial_det.toml --record` on the routed database
+(section *Whole sign-off run* of that record), passes 26 groups: size,
 structure, design, bench, coverage, equiv, gatesim 24 of 24, crossings,
-mutants, DRC, placement, LVS, power, grid, macros, parasitics, electrical,
-corners, and slack in func, shift and capture at SS and FF (setup
-+29.6 ps, hold +4.1 ps). The figures in the
-table below are those of r26 unless a row names another run. Release 1.0
-(commit 59bfd79, run r25) stays the signed-off release, with the three
-faults above; r26 is not a release until a sign-off run passes on it.
+mutants, DRC, LVS, placement, grid, macros, power, IR, routing, parasitics,
+electrical, corners, slack in func, shift and capture at SS and FF (setup
++29.6 ps, hold +4.1 ps), clocks, SDC, constrained, exceptions and goals. It
+fails the rtl group. The run ended SIGNOFF FAIL rather than SIGNOFF OPEN
+because the pending row of that group was not then in the `NAME:CHECK:ITEM`
+form; it is now keyed `faial_det:rtl:registers`. The figures in the table below are those of r26
+unless a row names another run. Release 1.0 (commit 59bfd79, run r25) stays
+the signed-off release, with the three faults above; r26 is not a release
+until a sign-off run passes on it.
 
-The rtl group finds 83 registers, in detector 2's prior fetch and LLR
-requests and in four fields of the sector manager's tables, whose next
-states differ from the RTL in its random runs, while the final netlist is
-proved equal to the synthesized one and the bench passes on both. The cause
-is not found; the row `rtl:registers` of `signoff/pending` holds it, and it
-is the next work, with a full sign-off run of r26's database. The project's
-own items that stay open are also in `signoff/pending`: clk_det insertion
-delay (404.3 ps against 350 ps, three attempts), the OCC low phase at SS at
-four clk_det registers (549 to 553 ps against 553 ps), eight leaf-gate clock
-pins over 60 ps at TT (worst 64.7 ps), and the mutant survivors. What is
-closed on r26: detailed routing with no router marker, scan shift through
-all 80 chains, the four-state reset check, the idle ratio (11.4%), the SLVT
-share, clk_det skew and both clk_smp limits, the two throughput goals (2.000
-and 2.219 passes per sector) and the outline.
+The rtl group does not show the final netlist equal to the RTL: it leaves
+about 220 registers without a partner, and each of its runs names a
+different few registers that differ in its random runs (5 to 325, in the
+sector manager and the detectors' LLR requests). It fails the same way on
+r26's synthesized netlist alone, with or without state-machine recoding,
+and passes on the synthesized netlist of release 1.0, so the failure comes
+with the synthesis of the new RTL and not from the back end; its cause is
+not found yet (row
+`faial_det:rtl:registers` of `signoff/pending`). The final netlist is proved
+equal to the synthesized one (equiv). In place of the rtl proof the own
+lockstep check (`make lockstep`) runs the 12 bench runs and four
+random-stimulus runs with the netlist beside the RTL, and finds every output
+and 1,970 named flops, among them every register that the group named,
+equal to the RTL's in every clk_det cycle, on r26's synthesized and routed
+netlists; it covers those flops and cycles, not the whole state space. The
+project's own items that stay open are also in `signoff/pending`: clk_det
+insertion delay (404.3 ps against 350 ps, three attempts), the OCC low
+phase at SS at four clk_det registers (549 to 553 ps against 553 ps), eight
+leaf-gate clock pins over 60 ps at TT (worst 64.7 ps), and the mutant
+survivors. What is closed on r26: detailed routing with no router marker
+and a clean sign-off routing check, scan shift through all 80 chains, the
+four-state reset check, the idle ratio (11.4%), the SLVT share, clk_det skew
+and both clk_smp limits, the two throughput goals (2.000 and 2.219 passes
+per sector) and the outline.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -89,15 +103,16 @@ placement or global-route parasitics.
 | clk_det insertion delay | at most 350 ps | 404.3 ps on the routed, extracted block (r25: 433.2 ps); trunk 242.3 ps against 155 ps, multiplexer and root gate 78.5 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r26, r22, own, `make clock-report` | open |
 | clk_det skew | at most 80 ps | 58.7 ps on the routed, extracted block | r26, own, `make clock-report` | met |
 | clk_smp insertion delay, skew | 350 ps, 80 ps | 250.6 ps, 26.6 ps on the routed, extracted block | r26, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 8 of 38,038 over 60 ps, worst 64.7 ps, eight leaf gates on the net of `clk_pad_295`, a driver that the third ECO round leaves alone (r25: 6 over, worst 66.4 ps); register clock pins in r25: 0 over, worst 55.8 ps (sign-off clocks group; not finished for r26 at hand-in) | r26, r25, sign-off, own, `make clock-slew` | open at eight leaf gates |
+| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 8 of 38,038 over 60 ps, worst 64.7 ps, eight leaf gates on the net of `clk_pad_295`, a driver that the third ECO round leaves alone (r25: 6 over, worst 66.4 ps); register clock pins: 0 of 36,596 over, worst 39.4 ps (sign-off clocks group) | r26, sign-off, own, `make clock-slew` | open at eight leaf gates |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r26 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds (r26); the sign-off routing check passed on r25 and had not finished for r26 at hand-in | r26, r25 | met at the router |
+| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds; the sign-off routing check finds no open, short or rule violation on 146,156 nets | r26, sign-off | met |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +29.6 ps (func and capture, SS), hold +4.1 ps (func and capture, FF; shift +10.0 ps), after the third post-route ECO round (r25: +15.8 ps and +2.9 ps) | r26, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails, with 83 registers of detector 2 and the sector manager differing from the RTL in the check's random runs (row `rtl:registers` of `signoff/pending`, cause not found) | r26, sign-off | open (rtl) |
+| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run (row `faial_det:rtl:registers` of `signoff/pending`, cause not found) | r26, sign-off | open (rtl) |
+| netlist against RTL in simulation | every output and named flop equal | outputs and 1,970 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles), on the synthesized and the routed netlist of r26 | r26, own, `make lockstep` | met for those flops and runs |
 | SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
 | idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | r25: VDD 1.21% (8.44 mV), VSS 1.27% (8.86 mV), from the logs of the ir group (estimates: SRAM power is assumed); not finished for r26 at hand-in | r25, sign-off | met on r25 |
+| static IR drop | 3% per rail | VDD 1.08% (7.57 mV), VSS 0.95% (6.68 mV), at the workload's 103.1 mW (estimates: SRAM power is assumed) | r26, sign-off | met |
 | slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round now repairs slew on extracted wires, where r26's first route had left ten pins over 320 ps | r26, sign-off | met |
 | OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 549 to 553 ps against 553 ps, with both habits (r25: five, 547 to 552 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r26, own, `make occ-pulse` | open |
 | DRC, LVS, antennas | clean | r26: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r26, sign-off | met |
@@ -121,6 +136,7 @@ also need the Debian package `rumur`.
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make bench-later-case` | shows the later-pass run failing on a manager that ignores the rule |
 | `make gate-bench GATE_NETLIST=F` | the bench on a gate-level netlist from random states and from closed clock gates; `make gate-bench-case` shows it failing |
+| `make lockstep LOCKSTEP_NETLIST=F` | the 12 bench runs and four random-stimulus runs of 200,000 clk_det cycles with the gate-level netlist F beside the RTL on the same inputs, comparing every output and the 1,970 flops that `tests/cases/lockstep_registers.txt` names in every clk_det cycle (outside CI; with three jobs about 15 minutes on a synthesized netlist and an hour on a routed one); `make lockstep-case` shows it failing on a netlist with the data inputs of two flops swapped |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
 | `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco3 finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and routes only the nets it changes, and `eco3` runs `eco2`'s script once more on its result, leaving the clock drivers alone |
@@ -150,7 +166,7 @@ when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking top-level testbench and its SRAM model |
+| `tb/` | the self-checking top-level testbench and its SRAM model, the gate-level bench and the lockstep check of a netlist against the RTL |
 | `model/` | the bit-exact reference model of the detector and a model of the sector manager's decisions |
 | `murphi/` | the protocol models of the sector manager |
 | `sdc/` | constraints of the modes func, shift and capture |
