@@ -18,7 +18,18 @@ read_slang --top $top --blackboxed-module fakeram7_2048x39 {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Elaborate and flatten
-synth -top $top -flatten -run :fine
+# Every register keeps its own flops. Several registers of the sector manager
+# load the same value under the same enable and reset (w_slot, start_slot_q,
+# job_slot_q and djob_slot_q, for one), and Yosys would merge each such group
+# into one flop. The sign-off rtl group then left the merged registers without
+# a partner in the RTL of 25402c6 and could not prove the netlist equal to the
+# RTL; with the flops kept apart it proves the synthesized netlist equal to
+# the RTL (98 more flops, 0.06% of the cell area). The keep attribute is set
+# on the flip-flop cells that proc makes, before any pass that merges cells.
+synth -top $top -flatten -run :coarse
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$adffe} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
+synth -top $top -flatten -run coarse:fine
 
 # Stop on multiple drivers
 # Yosys keeps one driver of a net that several processes drive, and the logic
