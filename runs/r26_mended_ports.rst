@@ -212,22 +212,30 @@ database of a synthesis, so that nothing of the back end is in it):
      - FAIL in 1,524 s: 11,814 not shown equal, 226 and 154 without a partner
    * - synthesis of 59bfd79 (release 1.0)
      - PASS in 829 s, every register paired; 40 of 108,515 compare points rest on random cycles
+   * - synthesis of 25402c6 with every flip-flop cell kept from merging (``proc``, then ``setattr -set keep 1`` on the flip-flop cells, then the rest of ``synth``)
+     - registers item passes in 1,540 s, every register paired; 40 of 111,394 compare points rest on random cycles (the group itself then fails only because the pending row has nothing under it)
 
 So the failure arises in the synthesis of the new RTL, not in the back end,
 and not in the recoding of the ingress writer's state machine, which grew
-from three to five states. The registers left without a partner include
-ones that synthesis merges with registers that load the same value under
-the same enable and reset (``w_slot`` with ``start_slot_q``, ``job_slot_q``
-and ``djob_slot_q``; ``w_region`` with ``djob_tag_q``; ``w_region_len`` with
-``job_sector_len_q`` and ``djob_len_q``), and every differing manager field
-is loaded from ``w_slot`` or ``w_region``. A listing of the merged groups
-after Yosys' coarse synthesis finds the same groups in the RTL of 59bfd79,
-whose group passes, so the merges are not shown to be the cause. A
-simulation of the RTL alone with random inputs in every cycle (a start in
-half of the sample cycles) grants 873 slots in 20,000 clk_det cycles, against
-1,112 for 59bfd79, so the new writer's truncation without a slot still lets
-random inputs reach the slot and detector state. The cause is not found; the
-row ``faial_det:rtl:registers`` of ``signoff/pending`` holds it.
+from three to five states. It comes from the merging of registers that load
+the same value under the same enable and reset, which the group leaves
+without a partner: ``w_slot`` with ``start_slot_q``, ``job_slot_q`` and
+``djob_slot_q``; ``w_region`` with ``djob_tag_q``; ``w_region_len`` with
+``job_sector_len_q`` and ``djob_len_q``; ``w_stream`` with ``w_needs_djob``,
+``w_queue`` with ``w_pass_done``, ``w_started`` with ``w_slot_alloc``,
+``w_retired`` with ``w_inflight_clear``, ``inflight_region`` with the retire
+unit's ``region``, and ``forward_last`` with ``acquire_release`` in each
+detector. Every differing manager field is loaded from ``w_slot`` or
+``w_region``. With the flops kept apart the group pairs every register and
+passes. The same groups are merged in the RTL of 59bfd79, whose group passed
+with them, so why the group pairs them there and not here is not known.
+Keeping the flops apart adds 98 flops (36,679 against 36,581), keeps the 895
+clock gates, and adds 0.06% of cell area (78,764 against 78,715 um2 before
+ABC buffers are removed); the size and structure groups find nothing new on
+that netlist. Commit 7623058 makes it the flow's synthesis; r26 was built
+before it, so its own rtl group still fails, and the row
+``faial_det:rtl:registers`` of ``signoff/pending`` stays open until a layout
+of the current flow passes.
 
 Lockstep check
 --------------

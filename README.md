@@ -39,18 +39,23 @@ until a sign-off run passes on it.
 The rtl group does not show the final netlist equal to the RTL: it leaves
 about 220 registers without a partner, and each of its runs names a
 different few registers that differ in its random runs (5 to 325, in the
-sector manager and the detectors' LLR requests). It fails the same way on
-r26's synthesized netlist alone, with or without state-machine recoding,
-and passes on the synthesized netlist of release 1.0, so the failure comes
-with the synthesis of the new RTL and not from the back end; its cause is
-not found yet (row
-`faial_det:rtl:registers` of `signoff/pending`). The final netlist is proved
-equal to the synthesized one (equiv). In place of the rtl proof the own
-lockstep check (`make lockstep`) runs the 12 bench runs and four
-random-stimulus runs with the netlist beside the RTL, and finds every output
-and 1,970 named flops, among them every register that the group named,
-equal to the RTL's in every clk_det cycle, on r26's synthesized and routed
-netlists; it covers those flops and cycles, not the whole state space. The
+sector manager and the detectors' LLR requests). The cause is synthesis
+merging registers that load the same value under the same enable and reset
+(`w_slot`, `start_slot_q`, `job_slot_q` and `djob_slot_q` of the sector
+manager, for one), which the group leaves without a partner. The group fails
+the same way on r26's synthesized netlist alone, with or without
+state-machine recoding, and passes on a synthesized netlist of the same RTL
+whose flip-flops synthesis keeps apart, which `flow/synth.tcl` does since
+commit 7623058 (98 more flops, 0.06% of the cell area). **r26 was built
+before that change, and the layout of the current flow has not been run
+yet**; until it is, the row `faial_det:rtl:registers` of `signoff/pending`
+stays open. The final netlist of r26 is proved equal to its synthesized one
+(equiv). In place of the rtl proof the own lockstep check (`make lockstep`)
+runs the 12 bench runs and four random-stimulus runs with the netlist beside
+the RTL, and finds every output and 1,970 named flops, among them every
+register that the group named, equal to the RTL's in every clk_det cycle, on
+r26's synthesized and routed netlists; it covers those flops and cycles, not
+the whole state space. The
 project's own items that stay open are also in `signoff/pending`: clk_det
 insertion delay (404.3 ps against 350 ps, three attempts), the OCC low
 phase at SS at four clk_det registers (549 to 553 ps against 553 ps), eight
@@ -108,7 +113,7 @@ placement or global-route parasitics.
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
 | detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds; the sign-off routing check finds no open, short or rule violation on 146,156 nets | r26, sign-off | met |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +29.6 ps (func and capture, SS), hold +4.1 ps (func and capture, FF; shift +10.0 ps), after the third post-route ECO round (r25: +15.8 ps and +2.9 ps) | r26, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run (row `faial_det:rtl:registers` of `signoff/pending`, cause not found) | r26, sign-off | open (rtl) |
+| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run, because synthesis merged registers of equal load (row `faial_det:rtl:registers` of `signoff/pending`); the rtl group passes on a synthesized netlist of the current flow, which keeps them apart (record r26, *The rtl group*) | r26, sign-off | open (rtl) on r26 |
 | netlist against RTL in simulation | every output and named flop equal | outputs and 1,970 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles), on the synthesized and the routed netlist of r26 | r26, own, `make lockstep` | met for those flops and runs |
 | SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
 | idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
