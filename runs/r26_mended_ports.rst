@@ -334,6 +334,13 @@ What was not run
 ----------------
 
 The release sign-off (``--release``) was not run on r26. The gate-level
-bench of random and closed-gate starts (``make gate-bench``) was not run on
-r26's routed netlist; the sign-off gate-level simulation and the lockstep
-check were.
+bench of random and closed-gate starts (``make gate-bench``) was started on
+r26's routed netlist: the four runs that finished pass (``test=detect`` from
+seeds 1 and 2 and closed gates in 994 to 1,053 s, ``test=workload`` from
+seed 1 in 3,547 s), and the other 32 were not run to the end.
+
+A layout of the current flow (commit 840714b, flops kept apart in
+synthesis) was started as ``make signoff THREADS=12`` in a clean clone and
+reached clock-tree synthesis at hand-in. At placement its worst clk_det
+setup slack with ideal clocks is +5.6 ps (r26: +2.7 ps), with 36,679 flops
+from synthesis. It is not a run of record yet.

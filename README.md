@@ -94,7 +94,7 @@ placement or global-route parasitics.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
 | testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r26 (sign-off gatesim) | r26, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the synthesized netlist of 25402c6, the RTL of r26; r26's routed netlist has had only the sign-off gate-level simulation; 36 of 36 on r24's routed netlist of the RTL before 25402c6 | r26, own, `make gate-bench` | met on the synthesized netlist |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the synthesized netlist of 25402c6, the RTL of r26; on r26's routed netlist the 4 runs that finished pass (detect from both seeds and closed gates, workload from seed 1, 17 to 59 minutes a run) and the other 32 were not run to the end; 36 of 36 on r24's routed netlist of the RTL before 25402c6 | r26, own, `make gate-bench` | met on the synthesized netlist |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r26, sign-off; bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
@@ -159,9 +159,9 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit 1dfe6a2 (the mended RTL with its tests and documents) with an empty
-home folder passed all 12 checks in 1,309 s (22 minutes), beside the route
-of run r26; one of commit fc6f1ff on an idle machine took 1,164 s
+commit 840714b (the synthesis that keeps flops apart) with an empty home
+folder passed all 12 checks in about 1,290 s (22 minutes), beside other
+runs; one of commit fc6f1ff on an idle machine took 1,164 s
 (19 minutes), inside the 20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
