@@ -340,9 +340,9 @@ cycles of its own clock, with that clock running. ``rst_det_n`` must also be
 held for at least two ``clk_smp`` cycles, with ``clk_smp`` running. Because
 of the synchronizers, a port keeps behaving as in reset for a few cycles after
 the reset port is released: a sample pair within four ``clk_smp`` cycles of the
-release of ``rst_smp_n`` may be dropped, an APB transfer that starts within
-eight ``pclk`` cycles of the release of ``rst_det_n`` or ``rst_apb_n`` may
-complete with ``apb_pslverr``, and ``dec_wr_ready`` and ``dec_hd_ready`` rise
+release of ``rst_smp_n`` may be dropped, an APB transfer whose setup phase
+ends within eight ``pclk`` cycles after the release of ``rst_det_n`` or
+``rst_apb_n`` may complete with ``apb_pslverr``, and ``dec_wr_ready`` and ``dec_hd_ready`` rise
 within three ``clk_det`` cycles of the release of ``rst_det_n``.
 
 .. list-table::
@@ -374,8 +374,9 @@ APB
 The block is an APB3 completer with wait states. Every register but ``ID``
 lives in the clk_det domain and is reached through a handshake, so a transfer
 takes a few ``pclk`` cycles. A transfer to a register of the clk_det domain
-while ``rst_det_n`` is asserted, or while that reset is still being
-synchronized, completes with ``apb_pslverr`` and has no effect. So does a
+whose setup phase ends while ``rst_det_n`` is asserted completes with
+``apb_pslverr`` and has no effect, and so may one whose setup phase ends
+within eight ``pclk`` cycles after the release. So does a
 transfer to an address that is not in the map, an unaligned one included. So
 do a write of an illegal value and a write to a read-only register.
 ``apb_prdata`` is 0 when ``apb_pslverr`` is set.
