@@ -46,10 +46,18 @@ manager, for one), which the group leaves without a partner. The group fails
 the same way on r26's synthesized netlist alone, with or without
 state-machine recoding, and passes on a synthesized netlist of the same RTL
 whose flip-flops synthesis keeps apart, which `flow/synth.tcl` does since
-commit 7623058 (98 more flops, 0.06% of the cell area). **r26 was built
-before that change, and the layout of the current flow has not been run
-yet**; until it is, the row `faial_det:rtl:registers` of `signoff/pending`
-stays open. The final netlist of r26 is proved equal to its synthesized one
+commit 7623058 (98 more flops, 0.06% of the cell area). r26 was built
+before that change. **The layout of the current flow, run r27, is not
+finished** (record *r27 Layout with every register's flops kept apart*):
+its second post-route ECO round leaves 399 router markers, which neither
+a new route of their nets nor a route of the whole block on the same
+global-routing guides removes, so the
+flow stops there; r27 has no final netlist and no sign-off run. On the
+netlist of r27's second post-route ECO round after its timing repair, with
+the port-named net renamed as the finishing stage does, the rtl group pairs
+every register and passes every item,
+but that is not a final netlist, so the row
+`faial_det:rtl:registers` of `signoff/pending` stays open. The final netlist of r26 is proved equal to its synthesized one
 (equiv). In place of the rtl proof the own lockstep check (`make lockstep`)
 runs the 12 bench runs and four random-stimulus runs with the netlist beside
 the RTL, and finds every output and 1,970 named flops, among them every
@@ -113,8 +121,8 @@ placement or global-route parasitics.
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
 | detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds; the sign-off routing check finds no open, short or rule violation on 146,156 nets | r26, sign-off | met |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +29.6 ps (func and capture, SS), hold +4.1 ps (func and capture, FF; shift +10.0 ps), after the third post-route ECO round (r25: +15.8 ps and +2.9 ps) | r26, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run, because synthesis merged registers of equal load (row `faial_det:rtl:registers` of `signoff/pending`); the rtl group passes on a synthesized netlist of the current flow, which keeps them apart (record r26, *The rtl group*) | r26, sign-off | open (rtl) on r26 |
-| netlist against RTL in simulation | every output and named flop equal | outputs and 1,970 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles), on the synthesized and the routed netlist of r26 | r26, own, `make lockstep` | met for those flops and runs |
+| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run, because synthesis merged registers of equal load (row `faial_det:rtl:registers` of `signoff/pending`); the rtl group passes on a synthesized netlist of the current flow, which keeps them apart (record r26, *The rtl group*); on r27, the layout of the current flow, it passes every item on the netlist of the second ECO round after its repair (every register paired, 36,556 of 36,596 next states proved, 40 on random runs), and r27's final netlist has not been through it | r26, r27, sign-off | open (rtl) on r26 |
+| netlist against RTL in simulation | every output and named flop equal | outputs and 1,970 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles), on the synthesized and the routed netlist of r26; outputs and 2,022 flops on r27's synthesized netlist, 16 of 16 runs | r26, r27, own, `make lockstep` | met for those flops and runs |
 | SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
 | idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
 | static IR drop | 3% per rail | VDD 1.08% (7.57 mV), VSS 0.95% (6.68 mV), at the workload's 103.1 mW (estimates: SRAM power is assumed) | r26, sign-off | met |
