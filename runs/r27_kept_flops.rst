@@ -107,8 +107,9 @@ found.
 A route of the whole block on new guides (every wire taken up, a full global
 route with the flow's layer adjustments, then the detailed route) was
 started on the stage's database as a further trial; it had 38,256 markers
-after its first pass, against 35,691 on the old guides, and had not reached
-its fifth pass at hand-in.
+after its first pass, against 35,691 on the old guides, and was stopped in
+its second pass, about 30 minutes in, to free the machine; it shows nothing
+yet about the 399 markers.
 
 The rtl group
 -------------
