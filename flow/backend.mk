@@ -51,6 +51,9 @@ ECO2_NEIGHBOUR_HALO := 0.3
 # last four markers in pass 3 and kept them to pass 64, so a round stops at
 # pass 20 and the markers' nets are taken up for the next.
 ECO2_ROUTE_END_ITERATION := 20
+# Router runs in one round, each in a process of its own. Seven leave room
+# for stops on pins without access points and for marker rounds.
+ECO2_ROUTE_ATTEMPTS := 7
 
 # Finishing settings
 # The filler placer fills each gap with cells of its neighbours' implant, so
@@ -74,7 +77,7 @@ FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/common.sdc sdc/interfaces.sdc
 
-.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 eco3 finish gds views
+.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 eco2_route eco3 eco3_route finish gds views
 
 # Repair hold on the restitched chains with delay cells sized from the timed shortfall
 hold: restitch
@@ -137,28 +140,46 @@ eco_route: eco
 # Repair what the ECO route left, and route only the changed nets
 eco2: eco_route
 	@$(STAGE) eco2 $(LOGS)/7_4_eco2.log \
-		"$(FLOW_DIR)/7_3_eco.odb $(FLOW_DIR)/7_3_eco.spef flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
-		"$(FLOW_DIR)/7_4_eco2.odb" \
+		"$(FLOW_DIR)/7_3_eco.odb $(FLOW_DIR)/7_3_eco.spef flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_4_eco2_placed.odb" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
 		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) \
-		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) \
 		/usr/bin/time -v $(OPENROAD) flow/eco2.tcl
+
+eco2_route: eco2
+	@$(STAGE) eco2_route $(LOGS)/7_4_eco2_route.log \
+		"$(FLOW_DIR)/7_4_eco2_placed.odb flow/eco2_route.tcl flow/route_attempts.sh flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_4_eco2.odb $(FLOW_DIR)/7_4_eco2.spef" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
+		ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ECO2_ROUTE_ATTEMPTS=$(ECO2_ROUTE_ATTEMPTS) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		flow/route_attempts.sh $(FLOW_DIR)/7_4_eco2_placed.odb $(FLOW_DIR)/7_4_eco2_retry.odb $(ECO2_ROUTE_ATTEMPTS) \
+		/usr/bin/time -v $(OPENROAD) flow/eco2_route.tcl
 
 # Repeat the second round on its own result, without touching the clock
 # The clock drivers are left as the second round sized them, so that no
 # clock net is routed again after the last timing repair.
 ECO3_CLOCK_SLEW := 1000
 
-eco3: eco2
+eco3: eco2_route
 	@$(STAGE) eco3 $(LOGS)/7_5_eco3.log \
-		"$(FLOW_DIR)/7_4_eco2.odb $(FLOW_DIR)/7_4_eco2.spef flow/eco3.tcl flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
-		"$(FLOW_DIR)/7_5_eco3.odb" \
+		"$(FLOW_DIR)/7_4_eco2.odb $(FLOW_DIR)/7_4_eco2.spef flow/eco3.tcl flow/eco2.tcl flow/eco_report.tcl flow/libraries.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_5_eco3_placed.odb" \
 		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
 		ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO2_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) \
-		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		ECO2_NEIGHBOUR_HALO=$(ECO2_NEIGHBOUR_HALO) \
 		/usr/bin/time -v $(OPENROAD) flow/eco3.tcl
 
-finish: eco3
+eco3_route: eco3
+	@$(STAGE) eco3_route $(LOGS)/7_5_eco3_route.log \
+		"$(FLOW_DIR)/7_5_eco3_placed.odb flow/eco3_route.tcl flow/eco2_route.tcl flow/route_attempts.sh flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_5_eco3.odb $(FLOW_DIR)/7_5_eco3.spef" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
+		ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ECO2_ROUTE_ATTEMPTS=$(ECO2_ROUTE_ATTEMPTS) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		flow/route_attempts.sh $(FLOW_DIR)/7_5_eco3_placed.odb $(FLOW_DIR)/7_5_eco3_retry.odb $(ECO2_ROUTE_ATTEMPTS) \
+		/usr/bin/time -v $(OPENROAD) flow/eco3_route.tcl
+
+finish: eco3_route
 	@$(STAGE) finish $(LOGS)/8_finish.log \
 		"$(FLOW_DIR)/7_5_eco3.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef" \

@@ -162,7 +162,7 @@ foreach name [dict keys $masters] {
 # old wires beside new cells that it would not move. The nets of every cell
 # in the same row within ECO2_NEIGHBOUR_HALO of a new or resized cell, whose
 # pin access the new cell can change, are therefore routed again with the
-# changed nets; the markers are taken up after the route (below).
+# changed nets; the markers are taken up after the route (eco2_route.tcl).
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(ECO2_NEIGHBOUR_HALO) * $dbu)}]
 set rows [dict create]
@@ -195,113 +195,6 @@ puts "eco2: [llength $touched] new or resized cells, [dict size $eco_nets] nets 
 puts "eco2: destroyed the wires of [destroy_wires [dict keys $eco_nets]] nets"
 global_route -end_incremental -congestion_report_file $reports/7_4_eco2_congestion.rpt
 
-# Route the changed nets
-# The router keeps the other wires. It can stop on a pin without an access
-# point on a net that was not touched; that net's wires are destroyed as well
-# and the router runs again. Markers that it leaves between routed nets take
-# up the wires of every net that they name, and the router runs again, up to
-# three rounds.
-set drc_report $reports/7_4_eco2_drc.rpt
-set route_log $reports/7_4_eco2_route.log
-set route_options [list -output_drc $drc_report -droute_end_iter $::env(ECO2_ROUTE_END_ITERATION) -verbose 1]
-proc route_eco {} {
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        file delete -force $::route_log
-        if {![catch {tee -file $::route_log [list detailed_route {*}$::route_options]} message]} {
-            return
-        }
-        set log [open $::route_log]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {![llength $pins]} {
-            error "eco2: detailed route failed: $message"
-        }
-        set blocked {}
-        foreach {match pin} $pins {
-            set iterm [$::block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend blocked [[$iterm getNet] getName]
-            }
-        }
-        puts "eco2: attempt $attempt stopped on DRT-1231 at [llength $blocked] pins, destroying [destroy_wires $blocked] more nets"
-    }
-    error "eco2: detailed route still stops on DRT-1231 after 5 attempts"
-}
-proc count_markers {} {
-    set report [open $::drc_report]
-    set text [read $report]
-    close $report
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend nets $name
-    }
-    return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $nets]]
-}
-for {set round 1} {1} {incr round} {
-    route_eco
-    lassign [count_markers] markers marker_nets
-    puts "eco2: route round $round leaves $markers router markers on [llength $marker_nets] nets"
-    if {$markers == 0 || $round == 3} {
-        break
-    }
-    set destroyed 0
-    foreach name $marker_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "eco2: marker net $name not found"
-        }
-        incr destroyed [destroy_wires [list [$net getName]]]
-    }
-    puts "eco2: destroyed the wires of $destroyed marker nets"
-}
-
-# Repair antennas and route again
-set antenna_nets [check_antennas -report_file $reports/7_4_eco2_antennas.rpt]
-if {$antenna_nets > 0} {
-    puts "eco2: $antenna_nets nets break the antenna rules, repairing"
-    repair_antennas
-    detailed_route {*}$route_options
-    set antenna_nets [check_antennas -report_file $reports/7_4_eco2_antennas.rpt]
-}
-
-# Count router markers and open nets
-lassign [count_markers] markers marker_nets
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-        if {$unrouted <= 10} {
-            puts "eco2: [$net getName] has no wires"
-        }
-    }
-}
-puts "eco2: $markers router markers, $unrouted nets without wires, $antenna_nets antenna nets"
-
-# Write the database ahead of the extraction, which drops patch shapes
-write_db $results/7_4_eco2.odb
-
-# Report on the new wires
-extract_block $results/7_4_eco2.spef
-set limit_violations [report_eco eco2_routed]
-if {$limit_violations > 0} {
-    puts "eco2: WARNING $limit_violations pins still break a slew, capacitance or fanout limit,\
-        see $reports/7_3_eco_limits_eco2_routed.txt"
-}
-set report_stage 7_4_eco2
-source $::env(PROJECT_SCRIPTS)/timing_report.tcl
-
-# Fail on open nets and markers
-if {$unrouted > 0} {
-    error "eco2: $unrouted nets have no wires"
-}
-if {$markers > 0 || $antenna_nets > 0} {
-    if {$::env(ROUTE_ALLOW_MARKERS)} {
-        puts "eco2: WARNING the routed database is not clean, see $drc_report"
-    } else {
-        error "eco2: $markers router markers and $antenna_nets antenna nets left, see $drc_report"
-    }
-}
+# Write the database for the route
+# The router runs in a process of its own, see eco2_route.tcl.
+write_db $results/7_4_eco2_placed.odb
