@@ -93,11 +93,11 @@ reason = "The write pointer crosses to clk_det in Gray code, so at most one bit 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.rd_gray", "u_sample_fifo.rd_binary"]
+from = ["u_sample_fifo.rd_gray"]
 to = ["u_sample_fifo.u_rd_gray_sync.stage1"]
 stages = 2
 modes = ["func", "capture"]
-reason = "The read pointer crosses to clk_smp in Gray code. Synthesis merges its top bit with the equal top bit of the binary pointer."
+reason = "The read pointer crosses to clk_smp in Gray code, so at most one bit changes at a time."
 
 # Sample FIFO reset handshake
 [[crossing]]
