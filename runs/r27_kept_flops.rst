@@ -7,19 +7,28 @@ with another that loads the same value, so that the sign-off rtl group can
 pair every register of the RTL with one of the netlist (record *r26 Layout of
 the mended ingress, retire and APB paths*, section *The rtl group*).
 
-It is ``make signoff THREADS=12`` in a clean clone of 840714b, pulled once
-on the way to 1af1e1e, whose commits change only the README and run records,
-so that no stage ran again::
+It is ``make signoff THREADS=12`` in a clean clone of 840714b, pulled on
+the way to 1e9767d. The pulls up to 1af1e1e changed only the README and run
+records. Commit 53cf11b changed the second and third post-route ECO rounds,
+so those stages and the ones after them ran again, and the commits after it
+change only the pending rows, the crossing list of the sign-off
+configuration and documents::
 
    git clone <repository> rel27 && cd rel27        # 840714b
    make signoff THREADS=12                          # synthesis to the first detailed route (stopped at the end of a session)
    git pull                                         # 1af1e1e
    make signoff THREADS=12 SIGNOFF_ARGS=--record    # route to eco_route; eco2 fails on 399 router markers
+   git pull                                         # 53cf11b, then bc06c1f
+   make signoff THREADS=12 SIGNOFF_ARGS=--record    # eco2 to gds, views and own checks; sign-off run stopped (see below)
+   git pull                                         # 1e9767d
+   signoff run signoff/faial_det.toml -D flow_dir=build/faial_det -j 12 --out build/signoff/faial_det --record
 
-The stage runner hashes each stage's inputs, so the build equals
-``make signoff`` from a clean checkout of 1af1e1e (or of this record's
-commit, whose flow files are the same) up to the second ECO round, which
-fails. No GDS, final netlist or sign-off run of r27 exists.
+The last line is the sign-off command of ``make signoff``, run alone on the
+built database, because the first sign-off run was stopped once its
+crossings group had failed on a stale entry of the crossing list (section
+*Whole sign-off run*). The stage runner hashes each stage's inputs, so the
+build equals ``make signoff`` from a clean checkout of 1e9767d (or of this
+record's commit, whose flow files are the same).
 
 Build
 -----
@@ -37,6 +46,12 @@ Build
      - 3,530 s
    * - eco, eco_route
      - 3,144 s
+   * - eco2, eco2_route (two router attempts)
+     - 537 s, 2,502 s
+   * - eco3, eco3_route
+     - 471 s, 1,656 s
+   * - finish, gds
+     - 234 s, 37 s
 
 Synthesis gives 139,594 cells (78,764 um2 before ABC buffers are removed)
 against r26's 139,163, with 36,679 flops. At placement the worst clk_det
@@ -57,8 +72,7 @@ drives 9.8 fF of wire with a 236.8 ps slew and takes 230.1 ps.
 
 .. image:: r27_route.png
 
-The picture is the block after its detailed route (``7_2_route_1``), before
-the ECO rounds.
+The picture is the finished block (``final.png`` of the finishing stage).
 
 Second ECO round
 ----------------
@@ -71,48 +85,214 @@ extracted wires brought setup back to +16.9 ps::
 
 Its route of the 391 nets left 399 router markers (191 shorts, 149
 end-of-line keep-outs, 30 metal spacing, 15 cut spacing and 14 end-of-line
-spacing, from M2 to M7 and spread over the block), and the count stayed at
-399 through the last 17 of the router's 20 passes. The round then took up the
-wires of the 318 nets that the markers named and routed again, twice, and
-each time the router ended at the same 399 markers, so the stage failed
-after 5,000 s. Two
-of the markers' sites, read in the database:
+spacing, from M2 to M7), and the count stayed at 399 through the last 17 of
+the router's 20 passes. The round then took up the wires of the 318 nets
+that the markers named and routed again, twice, and each time the router
+ended at the same 399 markers, so the stage failed after 5,000 s. A trial
+change, not kept, that took up every wire of the block and routed it whole
+in the same process also went from 35,691 markers after its first pass to
+399 by its fifth and held 399 to pass 64.
 
-- ``dec_wr_data[14]`` and ``dec_wr_data[15]``, two input ports on the east
-  edge, run on adjacent M2 tracks for about 40 um, each inside a guide one
-  global-routing cell high; the router reports nine shorts between them,
-  about 4 um apart.
-- A new long-wire buffer pair of the round (``wire33511`` to ``wire33510``)
-  runs on M3 up the 15 um channel west of SRAM ``u_bank_s0``, inside a guide
-  one cell wide, beside ``u_bank_s0.sram_wdata[22]``, with seven shorts
-  between them.
+Cause
+~~~~~
 
-A trial change to ``flow/eco2.tcl``, run in the build clone and not
-kept, made the round take up every wire of the block when markers are left
-and route it whole with the 64 passes of the first round's ECO route, on
-the same global-routing guides. That route went from 35,691 markers after
-its first pass to 399 by its fifth and held 399 to pass 64. Its marker
-report has the same counts by type, the same 9 markers between
-``dec_wr_data[14]`` and ``dec_wr_data[15]`` and the same 24 on the new
-buffer net, and the same size (51,103 bytes), as the report of the first
-attempt's last round; that report was overwritten, so the two were not
-compared line by line. The stage took 4,649 s and failed. Its timing after that route was setup
-+18.1 ps and hold +6.6 ps.
+The stage's first router attempt had stopped on DRT-1231 (a pin without an
+access point, the scan enable of
+``gen_det[2].u_det.alpha_buffer.entries[698]``) at 40% of its first pass,
+when its progress line read::
 
-So the markers do not depend on which wires are taken up or on the order of
-routing. What the route of the whole block keeps is the placement, the pin
-access and the guides. Why the router leaves these markers has not been
-found.
+   Completing 40% with 399 violations.
 
-A route of the whole block on new guides (every wire taken up, a full global
-route with the flow's layer adjustments, then the detailed route) was
-started on the stage's database as a further trial; it had 38,256 markers
-after its first pass, against 35,691 on the old guides, and was stopped in
-its second pass, about 30 minutes in, to free the machine; it shows nothing
-yet about the 399 markers.
+The stage destroyed that pin's net and called ``detailed_route`` again in
+the same OpenROAD process, as the flow did. The second
+call's first progress line read ``Completing 10% with 399 violations``
+before it had routed anything: the router starts a call that follows a
+stopped one from the stopped run's markers, and never clears them. Every
+later route in that process, the whole-block route included, ended on those
+399 markers. The database that the whole-block trial wrote was read again
+in a fresh process and routed for one pass (``detailed_route
+-droute_end_iter 1``); that pass ended with 2 markers.
 
-The rtl group
--------------
+Run r23's second round also stopped on DRT-1231 and kept four markers from
+its pass 3 to pass 64; those may have had the same cause, which was not
+checked.
+
+Fix
+~~~
+
+Commit 53cf11b splits each of the second and third rounds into a repair
+stage (``eco2``, ``eco3``), which ends after the incremental global route
+and writes ``7_4_eco2_placed.odb`` or ``7_5_eco3_placed.odb``, and a route
+stage (``eco2_route``, ``eco3_route``) that calls the router once per
+process (``flow/route_attempts.sh``). An attempt that stops on DRT-1231, or
+that leaves markers, takes up the nets concerned, writes a retry database
+and exits with status 3, and the next attempt starts in a new process, up
+to seven. The first ECO round's route (``flow/eco_route.tcl``) still retries
+in the same process after DRT-1231; it was left as it is so that r27's
+``eco_route`` stage stands, and it did not stop on r27.
+
+With the fix, r27 went on from ``eco2``. The repair is the same as before,
+and the route stage needed two attempts::
+
+   eco2: attempt 1 stopped on DRT-1231 at 2 pins
+   eco2: destroyed the wires of 1 nets for attempt 2
+   eco2: route attempt 2 leaves 0 router markers on 0 nets
+   eco: eco2_routed 158976 instances, 4082 delay cells, 6 hold buffers, slow hold 27.5 ps on 0, setup 16.9 ps, fast hold 5.5 ps on 0, setup 276.7 ps, 0 slew, 0 capacitance, 0 fanout violations
+
+The second attempt's passes read 1,128, 68, 19 and 0 markers. ``eco2``
+took 537 s and ``eco2_route`` 2,502 s.
+
+Third ECO round and finishing
+-----------------------------
+
+The third round sized no clock driver, repaired hold at FF with 12 new or
+resized cells and routed 75 nets in one attempt, with 0 markers::
+
+   eco: eco3_repaired 158988 instances, 4094 delay cells, 6 hold buffers, slow hold 27.5 ps on 0, setup 16.9 ps, fast hold 10.0 ps on 0, setup 276.7 ps, 0 slew, 0 capacitance, 0 fanout violations
+   eco3: route attempt 1 leaves 0 router markers on 0 nets
+   eco: eco3_routed 158988 instances, 4094 delay cells, 6 hold buffers, slow hold 27.5 ps on 0, setup 16.9 ps, fast hold 10.0 ps on 0, setup 276.7 ps, 0 slew, 0 capacitance, 0 fanout violations
+
+The finishing stage placed 320,218 filler cells, and its own timing report
+reads clk_det setup +16.9 ps and hold +27.5 ps at SS.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on the finished database beside the
+first sign-off run.
+
+.. list-table:: Own checks of r27 against r26
+   :header-rows: 1
+
+   * - check
+     - r26
+     - r27
+   * - clk_det insertion delay, limit 350 ps (``make clock-report``)
+     - 404.3 ps
+     - 422.3 ps (open); trunk 259.7 ps, multiplexer and root gate 74.3 ps, leaf buffers 64.6 ps
+   * - clk_det skew, limit 80 ps
+     - 58.7 ps
+     - 59.1 ps
+   * - clk_smp insertion delay and skew
+     - 250.6 ps, 26.6 ps
+     - 244.6 ps, 24.3 ps
+   * - clock pins over 60 ps at TT (``make clock-slew``)
+     - 8 of 38,038, worst 64.7 ps
+     - 45 of 38,154, worst 71.2 ps (open)
+   * - OCC pulses (``make occ-pulse``)
+     - FF passes; SS: four clk_det registers at 549 to 553 ps against 553 ps
+     - FF passes; SS: four clk_det registers at 547 to 551 ps against 553 ps (open)
+   * - scan shift, reset, SLVT share, idle ratio
+     - pass; idle 11.4%
+     - pass: 80 of 80 chains (longest 465 flops), 10 of 10 control outputs known, SLVT 2.2%, idle 11.6% (5.749 of 49.609 mW)
+   * - floorplan check, capture exceptions
+     - pass
+     - pass
+
+The ten worst clock pins at TT are leaf-gate pins on the nets of
+``clk_pad_279``, ``clk_pad_740`` and ``clk_pad_1091``, three of the nine
+BUFx12 drivers that the second round enlarged to BUFx16f for slow sinks at
+SS (71.6 to 89.1 ps). On r26 the eight pins over the limit were also on a
+driver that round had enlarged. The report prints only the ten worst pins,
+so the drivers of the other 35 were not read.
+
+The pin order (``faial_det_pins.csv``) keeps every pin on its edge and
+layer, but 349 of the 419 pins sit at other offsets than in r26, because
+``place_pins`` sets each pin within its edge's region from the placement
+of the cells that it connects.
+
+Whole sign-off run
+------------------
+
+The first sign-off run of ``make signoff`` on the built database failed its
+crossings group::
+
+   FAIL  crossings    18 of 19 items passed, 1065 s
+           fail synchroniser/u_sample_fifo.rd_gray: u_sample_fifo.rd_binary: matches no crossing that an earlier entry has not taken
+
+The crossing list of ``signoff/faial_det.toml`` named ``rd_binary`` beside
+``rd_gray`` because synthesis used to merge the top bits of the two read
+pointers of the sample FIFO. With every flop kept apart, all six bits of
+``rd_gray`` reach the synchronizer and ``rd_binary`` crosses nowhere.
+Commit 1e9767d drops ``rd_binary`` from the entry. That run was stopped
+once the failure was known, and the sign-off command was run again alone on
+the same database (the last line of the commands above). It took 8,853 s::
+
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 76 s
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  bench        18 of 18 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 310 s
+   PASS  equiv        6 of 6 items passed, 339 s
+   PASS  crossings    19 of 19 items passed, 1108 s
+   PASS  grid         7 of 7 items passed, 1440 s
+   PASS  gatesim      24 of 24 items passed, 1616 s
+   PASS  mutants      2 of 2 items passed, 2083 s
+   PASS  drc          3 of 3 items passed, 2485 s
+   PASS  lvs          7 of 7 items passed, 2505 s
+   PASS  macros       7 of 7 items passed, 2510 s
+   PASS  rtl          7 of 7 items passed, 2683 s
+           note: not a full proof: 40 of 110607 compare points rest on 20000 random cycles
+   PASS  power        5 of 5 items passed, 3673 s
+   PASS  parasitics   3 of 3 items passed, 3924 s
+   PASS  electrical   19 of 19 items passed, 3924 s
+   PASS  slack        63 of 63 items passed, 3932 s
+   PASS  corners      14 of 14 items passed, 3932 s
+   PASS  ir           2 of 2 items passed, 6187 s
+   PASS  exceptions   3 of 3 items passed, 7385 s
+   PASS  constrained  26 of 26 items passed, 7386 s
+   PASS  clocks       27 of 27 items passed, 7386 s
+   PASS  sdc          32 of 32 items passed, 7387 s
+   FAIL  routing      4 of 5 items passed, 8853 s
+           fail rules/Metal_Spacing/M7: 2 in build/signoff/faial_det/routing/violations.txt: clk_det_channel4_run1_0_net and clk_det_detector1_level1_4_net at 231.168 152.107 um, clk_det_channel4_run1_0_net and clk_det_detector1_level1_4_net at 231.168 152.118 um
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL faial_det (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The rtl group passes on the final netlist, so the synthesis of 7623058
+removes r26's rtl failure through the whole back end, and the pending row
+``faial_det:rtl:registers`` is gone (commit bc06c1f). The mutants group
+draws the three survivors of ``signoff/pending`` again.
+
+.. list-table:: Sign-off figures of r27 against r26 (runs/signoff.csv)
+   :header-rows: 1
+
+   * - figure
+     - r26
+     - r27
+   * - setup slack, worst over func, shift and capture at SS and FF
+     - +29.6 ps
+     - +16.9 ps
+   * - hold slack, same
+     - +4.1 ps
+     - +1.5 ps
+   * - synthesized cells
+     - 139,146
+     - 139,594
+   * - cell area
+     - 26,710 um2
+     - 26,817 um2
+   * - wire length
+     - 1.467 m
+     - 1.483 m
+   * - power, workload at TT (estimate: SRAM power assumed)
+     - 103.1 mW
+     - 103.2 mW
+   * - static IR drop, VDD and VSS (estimates)
+     - 1.08%, 0.95%
+     - 1.00% (6.99 mV), 1.04% (7.31 mV)
+
+The routing group fails on two Metal Spacing markers on M7 between two
+clk_det tree nets, at one x and 11 nm apart in y, that the router did not
+report after any ECO round. The second and third rounds resized neither
+net's driver. ``clk_det_channel4_run1_0_net`` carries the ``clock_trunk`` non-default
+rule, and the sign-off check holds nets with a non-default rule to the
+LEF's spacing. The cause has not been read, and no ECO was made for them, so r27
+is not signed off.
+
+Earlier rtl run
+---------------
 
 The rtl group was run alone (``signoff run --only rtl``) on the netlist of
 the second round's first attempt, as if it were the final one: the
@@ -132,9 +312,7 @@ do not enter the netlist.
   The group then fails only because the pending row
   ``faial_det:rtl:registers`` has nothing under it.
 
-So the synthesis of 7623058 removes the rtl failure of r26 through the back
-end as far as the second ECO round. The final netlist of r27 has not been
-through the group.
+The whole sign-off run above then passed the group on the final netlist.
 
 Lockstep check
 --------------
@@ -147,9 +325,8 @@ RTL's in every clk_det cycle.
 What was not run
 ----------------
 
-The third ECO round, finishing, the GDS, the hand-off views, the sign-off
-run and the own checks of ``make signoff`` were not run on r27, because the
-second ECO round fails. r27 has no routed database without markers, so none
-of r26's figures of the routed block (timing, clocks, IR, power, OCC pulses)
-is renewed, and the gate-level bench was not run on it. The run of record
-for the routed block stays r26.
+The gate-level bench (``make gate-bench``) and the lockstep check were not
+run on r27's routed netlist; the lockstep check ran on its synthesized
+netlist only. The integration notes were not moved to r27's figures. The
+first ECO round's route (``flow/eco_route.tcl``) keeps its retry in the same
+process after DRT-1231, so it can meet the fault described above.

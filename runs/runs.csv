@@ -26,4 +26,4 @@ r23_clean_signoff,frozen (four detectors),make signoff from a clean checkout; SI
 r24_second_eco,frozen (four detectors),second post-route ECO round on r23 and sign-off with --record; SIGNOFF PASS,21.4,0.0,98.5,0.0,2.7,0,0 router markers; routing check and DRC deck clean,26302,r24_second_eco.rst
 r25_release,frozen (four detectors),make signoff from a clean checkout of 59bfd79 and signoff run --release; SIGNOFF PASS in both,15.8,0.0,103.0,0.0,2.9,0,0 router markers; routing check and DRC deck clean,26302,r25_release.rst
 r26_mended_ports,25402c6 (three port faults mended; 32-word FIFO),make signoff from a clean clone of 25402c6 pulled to c6f14d7 (eco2 slew repair and eco3); whole sign-off run on its database: 26 groups pass and rtl fails (SIGNOFF FAIL); clk_det from the sign-off slack reports,29.6,0.0,90.6,0.0,4.1,0,0 router markers; routing check and DRC deck clean,26710,r26_mended_ports.rst
-r27_kept_flops,25402c6 with every flip-flop kept apart in synthesis (7623058),make signoff from a clean clone of 840714b pulled to 1af1e1e; the second post-route ECO round fails on 399 router markers; clk_det and clk_smp from that round's own report after a trial whole-block route (estimates),18.1,0.0,110.0,0.0,6.6,0,399 router markers after eco2,,r27_kept_flops.rst
+r27_kept_flops,25402c6 with every flip-flop kept apart in synthesis (7623058),make signoff from a clean clone of 840714b pulled to 1e9767d (each ECO router attempt in a fresh process since 53cf11b) and its sign-off command run again alone; whole sign-off run: 26 groups pass and routing fails on two M7 spacing markers (SIGNOFF FAIL); clk_det from the sign-off slack reports and clk_smp from the finishing stage's report,16.9,0.0,112.8,0.0,1.5,0,0 router markers; sign-off routing check: 2 M7 Metal Spacing markers,26817,r27_kept_flops.rst

@@ -8,16 +8,16 @@ faial_det,bench_idle_to_ns,20445.1
 faial_det,bench_pool_passes_per_sector,2.219
 faial_det,bench_steady_from_ns,80004.9
 faial_det,bench_steady_to_ns,276564
-faial_det,cell_area_um2,26710.4
+faial_det,cell_area_um2,26817
 faial_det,core_area_um2,146051
 faial_det,die_area_um2,149465
-faial_det,excepted_endpoints,21414
+faial_det,excepted_endpoints,21702
 faial_det,exceptions,40
-faial_det,hold_slack_ns,0.004134
+faial_det,hold_slack_ns,0.001461
 faial_det,max_delays_ns,11.176
 faial_det,period_ns,1.176
-faial_det,power_mw,103.054
-faial_det,setup_slack_ns,0.029614
-faial_det,synth_cells,139146
-faial_det,timed_endpoints,226766
-faial_det,wire_length_um,1.46733e+06
+faial_det,power_mw,103.214
+faial_det,setup_slack_ns,0.016908
+faial_det,synth_cells,139577
+faial_det,timed_endpoints,227408
+faial_det,wire_length_um,1.48274e+06

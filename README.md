@@ -8,71 +8,63 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r26](runs/r26_route.png)
+![Routed block of run r27](runs/r27_route.png)
 
-**The current layout is run r26, of the RTL of commit 25402c6, and the
-sign-off command does not sign it off: its rtl group fails.** Commit 25402c6
-mends three faults at the ports of release 1.0 (commit 59bfd79): a sector cut
-short after 18L-2 or 18L-1 pairs was detected and retired as complete, a few
-starts a few pairs apart overflowed the sample FIFO and lost the whole sector
-behind them, and an APB write set up during `rst_det_n` completed with
-`apb_pslverr` and still took effect. Tests in the top-level bench fail on
-59bfd79 and pass now. Run r26 is `make signoff THREADS=12` from a clean
-clone of 25402c6, pulled on the way to c6f14d7, whose commits change only
-the post-route ECO rounds, so that only those stages and the ones after them
-ran again (record *r26 Layout of the mended ingress, retire and APB paths*).
-It is a new layout from synthesis on: no ECO script or metal patch of
-release 1.0 is left out of its build. Its whole sign-off run,
-`signoff run signoff/faial_det.toml --record` on the routed database
-(section *Whole sign-off run* of that record), passes 26 groups: size,
-structure, design, bench, coverage, equiv, gatesim 24 of 24, crossings,
-mutants, DRC, LVS, placement, grid, macros, power, IR, routing, parasitics,
-electrical, corners, slack in func, shift and capture at SS and FF (setup
-+29.6 ps, hold +4.1 ps), clocks, SDC, constrained, exceptions and goals. It
-fails the rtl group. The run ended SIGNOFF FAIL rather than SIGNOFF OPEN
-because the pending row of that group was not then in the `NAME:CHECK:ITEM`
-form; it is now keyed `faial_det:rtl:registers`. The figures in the table below are those of r26
-unless a row names another run. Release 1.0 (commit 59bfd79, run r25) stays
-the signed-off release, with the three faults above; r26 is not a release
-until a sign-off run passes on it.
+**The current layout is run r27, of the RTL of commit 25402c6 with the
+synthesis of commit 7623058, and its whole sign-off run ends SIGNOFF FAIL on two M7 spacing markers
+between two clk_det tree nets.**
+Commit 25402c6 mends three faults at the ports of release 1.0 (commit
+59bfd79): a sector cut short after 18L-2 or 18L-1 pairs was detected and
+retired as complete, a few starts a few pairs apart overflowed the sample
+FIFO and lost the whole sector behind them, and an APB write set up during
+`rst_det_n` completed with `apb_pslverr` and still took effect. Tests in the
+top-level bench fail on 59bfd79 and pass now. Commit 7623058 keeps every
+flip-flop apart in synthesis, so that the sign-off rtl group can pair each
+register of the RTL with one of the netlist (98 more flops, 0.06% of the
+cell area). The layout before it, run r26, failed that group because
+synthesis had merged registers that load the same value (`w_slot`,
+`start_slot_q`, `job_slot_q` and `djob_slot_q` of the sector manager, for
+one).
 
-The rtl group does not show the final netlist equal to the RTL: it leaves
-about 220 registers without a partner, and each of its runs names a
-different few registers that differ in its random runs (5 to 325, in the
-sector manager and the detectors' LLR requests). The cause is synthesis
-merging registers that load the same value under the same enable and reset
-(`w_slot`, `start_slot_q`, `job_slot_q` and `djob_slot_q` of the sector
-manager, for one), which the group leaves without a partner. The group fails
-the same way on r26's synthesized netlist alone, with or without
-state-machine recoding, and passes on a synthesized netlist of the same RTL
-whose flip-flops synthesis keeps apart, which `flow/synth.tcl` does since
-commit 7623058 (98 more flops, 0.06% of the cell area). r26 was built
-before that change. **The layout of the current flow, run r27, is not
-finished** (record *r27 Layout with every register's flops kept apart*):
-its second post-route ECO round leaves 399 router markers, which neither
-a new route of their nets nor a route of the whole block on the same
-global-routing guides removes, so the
-flow stops there; r27 has no final netlist and no sign-off run. On the
-netlist of r27's second post-route ECO round after its timing repair, with
-the port-named net renamed as the finishing stage does, the rtl group pairs
-every register and passes every item,
-but that is not a final netlist, so the row
-`faial_det:rtl:registers` of `signoff/pending` stays open. The final netlist of r26 is proved equal to its synthesized one
-(equiv). In place of the rtl proof the own lockstep check (`make lockstep`)
-runs the 12 bench runs and four random-stimulus runs with the netlist beside
-the RTL, and finds every output and 1,970 named flops, among them every
-register that the group named, equal to the RTL's in every clk_det cycle, on
-r26's synthesized and routed netlists; it covers those flops and cycles, not
-the whole state space. The
-project's own items that stay open are also in `signoff/pending`: clk_det
-insertion delay (404.3 ps against 350 ps, three attempts), the OCC low
-phase at SS at four clk_det registers (549 to 553 ps against 553 ps), eight
-leaf-gate clock pins over 60 ps at TT (worst 64.7 ps), and the mutant
-survivors. What is closed on r26: detailed routing with no router marker
-and a clean sign-off routing check, scan shift through all 80 chains, the
-four-state reset check, the idle ratio (11.4%), the SLVT share, clk_det skew
-and both clk_smp limits, the two throughput goals (2.000 and 2.219 passes
-per sector) and the outline.
+Run r27 is `make signoff THREADS=12` from a clean clone, pulled on the way
+to 1e9767d (record *r27 Layout with every register's flops kept apart*). Its
+second post-route ECO round first stopped on 399 router markers. They came
+from the router itself: a `detailed_route` called again in the process
+where an earlier call had stopped on a pin without an access point
+(DRT-1231) started from the stopped call's markers and kept them, and the
+same database, read in a fresh process, showed 2 markers after one pass. Since commit 53cf11b every
+router attempt of the second and third rounds runs in a process of its own,
+and r27's second round routed with 0 markers at its second attempt. The
+whole sign-off run, `signoff run signoff/faial_det.toml --record` on the
+routed database, passes 26 groups, among them rtl (7 of 7: every register
+paired, 40 of 110,607 compare points on 20,000 random cycles and the rest
+proved), crossings, gatesim 24 of 24, DRC, LVS, IR, power, and slack in
+func, shift and capture at SS and FF (setup +16.9 ps, hold +1.5 ps). It
+fails the routing group on two Metal Spacing markers on M7 at (231.168,
+152.107) and (231.168, 152.118) um, between `clk_det_channel4_run1_0_net`
+and `clk_det_detector1_level1_4_net`, which the router did not report. Their
+cause has not been read yet, and no ECO has been made for them, so r27 is
+not signed off. The first sign-off run on the same database was
+stopped after its crossings group failed on an entry of the crossing list
+that still named the binary read pointer of the sample FIFO, which
+synthesis no longer merges with the Gray pointer; commit 1e9767d drops it.
+The figures in the table below are those of r27 unless a row names another
+run. Release 1.0 (commit 59bfd79, run r25) stays the signed-off release,
+with the three faults above; r27 is not a release until a sign-off run
+passes on it.
+
+The project's own items that stay open are in `signoff/pending`: clk_det
+insertion delay (422.3 ps against 350 ps, three attempts), the OCC low
+phase at SS at four clk_det registers (547 to 551 ps against 553 ps), 45
+clock pins over 60 ps at TT (worst 71.2 ps, on leaf gates of clock drivers
+that the second ECO round enlarged), and the mutant survivors. What is
+closed on r27: scan shift through all 80 chains, the four-state reset
+check, the idle ratio (11.6%), the SLVT share, clk_det skew and both clk_smp
+limits, the two throughput goals (2.000 and 2.219 passes per sector) and
+the outline. The gate-level bench and the lockstep check have not been run
+on r27's routed netlist (the lockstep check passes 16 of 16 runs on its
+synthesized netlist). The integration notes still give the figures of run
+r26, the last layout that passed every sign-off group but rtl.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -89,7 +81,7 @@ keeps the outline.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r26` are records in `runs/`,
+Figures name the run that made them: `r05` to `r27` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -101,34 +93,34 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r26 (sign-off gatesim) | r26, sign-off | met |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r27 (sign-off gatesim) | r27, sign-off | met |
 | gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the synthesized netlist of 25402c6, the RTL of r26; on r26's routed netlist the 4 runs that finished pass (detect from both seeds and closed gates, workload from seed 1, 17 to 59 minutes a run) and the other 32 were not run to the end; 36 of 36 on r24's routed netlist of the RTL before 25402c6 | r26, own, `make gate-bench` | met on the synthesized netlist |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r26, sign-off; bench | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r27, sign-off; bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
-| planned size | 100,000 cells, synthesis at most 1.5 times | 139,163 cells from the synthesis of 25402c6 (r26; r20: 136,757) | r26, r19 | within the bar |
+| planned size | 100,000 cells, synthesis at most 1.5 times | 139,594 cells from the synthesis of 25402c6 with every flop kept apart (r27; r26: 139,163) | r27, r19 | within the bar |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
-| clk_det setup at placement | no worse than -59 ps | +2.7 ps (r19: +6.0 ps) | r26 | met |
-| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (77 clk_det, 2 clk_smp, 1 pclk), longest 463, ordered again after the tree | r26 | met |
-| scan shift through every chain | every chain flushes | 80 of 80 on r26's routed database | r26, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r26 | r26, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,570 behind two, 1,624 behind one) | r26, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 404.3 ps on the routed, extracted block (r25: 433.2 ps); trunk 242.3 ps against 155 ps, multiplexer and root gate 78.5 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage); r23's LVT leaf buffers add about 7 ps | r26, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 58.7 ps on the routed, extracted block | r26, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 250.6 ps, 26.6 ps on the routed, extracted block | r26, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 8 of 38,038 over 60 ps, worst 64.7 ps, eight leaf gates on the net of `clk_pad_295`, a driver that the third ECO round leaves alone (r25: 6 over, worst 66.4 ps); register clock pins: 0 of 36,596 over, worst 39.4 ps (sign-off clocks group) | r26, sign-off, own, `make clock-slew` | open at eight leaf gates |
-| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r26 | met before routing |
-| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.5 ps, hold -3.8 ps on 7 endpoints, for the post-route ECO (global-route estimate) | r26 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second and third ECO rounds; the sign-off routing check finds no open, short or rule violation on 146,156 nets | r26, sign-off | met |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +29.6 ps (func and capture, SS), hold +4.1 ps (func and capture, FF; shift +10.0 ps), after the third post-route ECO round (r25: +15.8 ps and +2.9 ps) | r26, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | r26: size, structure, equiv and crossings pass; rtl fails: about 220 registers without a partner and 5 to 325 differing in its random runs, depending on the run, because synthesis merged registers of equal load (row `faial_det:rtl:registers` of `signoff/pending`); the rtl group passes on a synthesized netlist of the current flow, which keeps them apart (record r26, *The rtl group*); on r27, the layout of the current flow, it passes every item on the netlist of the second ECO round after its repair (every register paired, 36,556 of 36,596 next states proved, 40 on random runs), and r27's final netlist has not been through it | r26, r27, sign-off | open (rtl) on r26 |
-| netlist against RTL in simulation | every output and named flop equal | outputs and 1,970 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles), on the synthesized and the routed netlist of r26; outputs and 2,022 flops on r27's synthesized netlist, 16 of 16 runs | r26, r27, own, `make lockstep` | met for those flops and runs |
-| SLVT share | at most 25% of instances | 2.1% of r26's 145,264 instances | r26, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 11.4% on r26's routed netlist with its parasitics (5.649 of 49.439 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r26, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | VDD 1.08% (7.57 mV), VSS 0.95% (6.68 mV), at the workload's 103.1 mW (estimates: SRAM power is assumed) | r26, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round now repairs slew on extracted wires, where r26's first route had left ten pins over 320 ps | r26, sign-off | met |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 549 to 553 ps against 553 ps, with both habits (r25: five, 547 to 552 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r26, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | r26: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r26, sign-off | met |
+| clk_det setup at placement | no worse than -59 ps | +5.6 ps (r26: +2.7 ps) | r27 | met |
+| scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (76 clk_det, 3 clk_smp, 1 pclk), longest 465, ordered again after the tree | r27 | met |
+| scan shift through every chain | every chain flushes | 80 of 80 on r27's routed database | r27, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r27 | r27, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,667 behind two, 1,624 behind one) | r27, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 422.3 ps on the routed, extracted block (r26: 404.3 ps, r25: 433.2 ps); trunk 259.7 ps against 155 ps, multiplexer and root gate 74.3 ps against 60 ps, leaf buffers 64.6 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage) | r27, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 59.1 ps on the routed, extracted block | r27, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 244.6 ps, 24.3 ps on the routed, extracted block | r27, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 45 of 38,154 over 60 ps, worst 71.2 ps, the ten worst on leaf gates of three drivers that the second ECO round enlarged (r26: 8, worst 64.7 ps); the sign-off clocks group passes 27 of 27 | r27, sign-off, own, `make clock-slew` | open |
+| hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r27 | met before routing |
+| setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.0 ps, hold -4.6 ps on 4 endpoints, for the post-route ECO (global-route estimate) | r27 | hold left to the ECO |
+| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second ECO round (second attempt) and the third; the sign-off routing check finds two M7 Metal Spacing markers between two clk_det tree nets | r27, sign-off | open |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +16.9 ps, hold +1.5 ps over the three modes and two corners (sign-off slack group, 63 of 63; r26: +29.6 ps and +4.1 ps) | r27, sign-off | met |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, crossings and rtl pass on r27 (rtl 7 of 7: every register paired, 40 of 110,607 compare points on 20,000 random cycles); on r26 rtl failed because synthesis had merged registers of equal load | r27, sign-off | met |
+| netlist against RTL in simulation | every output and named flop equal | outputs and 2,022 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles) on r27's synthesized netlist; r26: 1,970 flops on its synthesized and routed netlists; r27's routed netlist not run | r27, r26, own, `make lockstep` | met for those flops and runs |
+| SLVT share | at most 25% of instances | 2.2% of r27's 146,139 instances | r27, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.6% on r27's routed netlist with its parasitics (5.749 of 49.609 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r27, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | VDD 1.00% (6.99 mV), VSS 1.04% (7.31 mV), at the workload's 103.2 mW (estimates: SRAM power is assumed) | r27, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round repairs slew on extracted wires | r27, sign-off | met |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 547 to 551 ps against 553 ps, with both habits (r26: four, 549 to 553 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r27, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | r27: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r27, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -152,7 +144,7 @@ also need the Debian package `rumur`.
 | `make lockstep LOCKSTEP_NETLIST=F` | the 12 bench runs and four random-stimulus runs of 200,000 clk_det cycles with the gate-level netlist F beside the RTL on the same inputs, comparing every output and the 1,970 flops that `tests/cases/lockstep_registers.txt` names in every clk_det cycle (outside CI; with three jobs about 15 minutes on a synthesized netlist and an hour on a routed one); `make lockstep-case` shows it failing on a netlist with the data inputs of two flops swapped |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
-| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco3 finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and routes only the nets it changes, and `eco3` runs `eco2`'s script once more on its result, leaving the clock drivers alone |
+| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco2_route eco3 eco3_route finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and `eco2_route` routes only the nets it changes, and `eco3` and `eco3_route` run those scripts once more on the result, leaving the clock drivers alone; each router attempt of `eco2_route` and `eco3_route` runs in a fresh process |
 | `make clock-report` | insertion delay, skew, gates in front of each sink and the latest path by stage for each fast domain (`CLOCK_DATABASE`, and `CLOCK_SPEF` for a routed one) |
 | `make clock-slew` | clock-pin slew at the typical corner (a report: it prints the count over 60 ps and the ten worst pins, and does not fail) |
 | `make clock-tree-picture` | a picture of the clk_det tree above its leaf gates |
