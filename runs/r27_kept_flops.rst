@@ -287,9 +287,19 @@ The routing group fails on two Metal Spacing markers on M7 between two
 clk_det tree nets, at one x and 11 nm apart in y, that the router did not
 report after any ECO round. The second and third rounds resized neither
 net's driver. ``clk_det_channel4_run1_0_net`` carries the ``clock_trunk`` non-default
-rule, and the sign-off check holds nets with a non-default rule to the
-LEF's spacing. The cause has not been read, and no ECO was made for them, so r27
-is not signed off.
+rule of ``flow/cts.tcl``: three minimum widths (96 nm) and double spacing
+(64 nm) on M6 and M7. In the finished DEF its M7 wire runs at x = 231.248 um
+from y = 139.344 to 215.504 um, and an M7 wire of
+``clk_det_detector1_level1_4_net`` (32 nm) runs at x = 231.120 um from
+y = 149.136 to 155.088 um, so their edges are 64 nm apart, centred on the
+markers' x of 231.168 um. The M7 spacing table of the kit's technology LEF
+asks 72 nm beside a wire wider than 33 nm, and the sign-off check holds
+nets with a non-default rule to the LEF's spacing, while the router kept
+the rule's 64 nm. The trunk rule's spacing is therefore below the kit's for
+its own width, on M6 as well as M7. The fix is a trunk spacing of at least
+72 nm, which is a clock tree change and needs the layout to be run again
+from the tree stage; it was not made in this run, so r27 is not signed
+off.
 
 Earlier rtl run
 ---------------

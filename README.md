@@ -42,9 +42,13 @@ proved), crossings, gatesim 24 of 24, DRC, LVS, IR, power, and slack in
 func, shift and capture at SS and FF (setup +16.9 ps, hold +1.5 ps). It
 fails the routing group on two Metal Spacing markers on M7 at (231.168,
 152.107) and (231.168, 152.118) um, between `clk_det_channel4_run1_0_net`
-and `clk_det_detector1_level1_4_net`, which the router did not report. Their
-cause has not been read yet, and no ECO has been made for them, so r27 is
-not signed off. The first sign-off run on the same database was
+and `clk_det_detector1_level1_4_net`, which the router did not report. The
+trunk net carries the `clock_trunk` rule of `flow/cts.tcl` (three minimum
+widths, double spacing), so its 96 nm wire lies 64 nm from the other net's
+wire, while the kit's M7 spacing table asks 72 nm beside a wire wider than
+33 nm. The rule's spacing must rise to at least 72 nm, which needs the
+layout to be run again from the clock tree stage, so r27 is not signed
+off. The first sign-off run on the same database was
 stopped after its crossings group failed on an entry of the crossing list
 that still named the binary read pointer of the sample FIFO, which
 synthesis no longer merges with the Gray pointer; commit 1e9767d drops it.
@@ -111,7 +115,7 @@ placement or global-route parasitics.
 | clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 45 of 38,154 over 60 ps, worst 71.2 ps, the ten worst on leaf gates of three drivers that the second ECO round enlarged (r26: 8, worst 64.7 ps); the sign-off clocks group passes 27 of 27 | r27, sign-off, own, `make clock-slew` | open |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r27 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.0 ps, hold -4.6 ps on 4 endpoints, for the post-route ECO (global-route estimate) | r27 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second ECO round (second attempt) and the third; the sign-off routing check finds two M7 Metal Spacing markers between two clk_det tree nets | r27, sign-off | open |
+| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second ECO round (second attempt) and the third; the sign-off routing check finds two M7 Metal Spacing markers between two clk_det tree nets, because the trunk rule spaces its 96 nm wires 64 nm from others where the kit asks 72 nm | r27, sign-off | open |
 | setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +16.9 ps, hold +1.5 ps over the three modes and two corners (sign-off slack group, 63 of 63; r26: +29.6 ps and +4.1 ps) | r27, sign-off | met |
 | size, structure, equivalence, crossings | signoff groups | size, structure, equiv, crossings and rtl pass on r27 (rtl 7 of 7: every register paired, 40 of 110,607 compare points on 20,000 random cycles); on r26 rtl failed because synthesis had merged registers of equal load | r27, sign-off | met |
 | netlist against RTL in simulation | every output and named flop equal | outputs and 2,022 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles) on r27's synthesized netlist; r26: 1,970 flops on its synthesized and routed netlists; r27's routed netlist not run | r27, r26, own, `make lockstep` | met for those flops and runs |
