@@ -65,8 +65,8 @@ that the second ECO round enlarged), and the mutant survivors. What is
 closed on r27: scan shift through all 80 chains, the four-state reset
 check, the idle ratio (11.6%), the SLVT share, clk_det skew and both clk_smp
 limits, the two throughput goals (2.000 and 2.219 passes per sector) and
-the outline. The gate-level bench and the lockstep check have not been run
-on r27's routed netlist (the lockstep check passes 16 of 16 runs on its
+the outline. The own gate-level bench (`make gate-bench`) and the lockstep
+check have not been run on r27's routed netlist (the lockstep check passes 16 of 16 runs on its
 synthesized netlist). The integration notes still give the figures of run
 r26, the last layout that passed every sign-off group but rtl.
 
