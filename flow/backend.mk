@@ -77,7 +77,7 @@ FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/common.sdc sdc/interfaces.sdc
 
-.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 eco2_route eco3 eco3_route finish gds views
+.PHONY: global_route hold route $(foreach stage,$(ROUTE_STAGES),route_$(stage)) eco eco_route eco2 eco2_route eco3 eco3_route trunk trunk_route finish gds views
 
 # Repair hold on the restitched chains with delay cells sized from the timed shortfall
 hold: restitch
@@ -179,9 +179,29 @@ eco3_route: eco3
 		flow/route_attempts.sh $(FLOW_DIR)/7_5_eco3_placed.odb $(FLOW_DIR)/7_5_eco3_retry.odb $(ECO2_ROUTE_ATTEMPTS) \
 		/usr/bin/time -v $(OPENROAD) flow/eco3_route.tcl
 
-finish: eco3_route
+# Hold the routed clock trunk to the LEF's spacing
+# See flow/trunk.tcl: the router reads a trunk wire from the database at the
+# layer's own width, so each ECO route can leave a gap beside it that the
+# LEF forbids. This stage patches the trunk wires to their drawn width and
+# routes again, keeping every wire that breaks no rule.
+trunk: eco3_route
+	@$(STAGE) trunk $(LOGS)/7_6_trunk.log \
+		"$(FLOW_DIR)/7_5_eco3.odb flow/trunk.tcl" \
+		"$(FLOW_DIR)/7_6_trunk_placed.odb" \
+		$(BASE_ENV) /usr/bin/time -v $(OPENROAD) flow/trunk.tcl
+
+trunk_route: trunk
+	@$(STAGE) trunk_route $(LOGS)/7_6_trunk_route.log \
+		"$(FLOW_DIR)/7_6_trunk_placed.odb flow/trunk_route.tcl flow/eco2_route.tcl flow/route_attempts.sh flow/eco_report.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_6_trunk.odb $(FLOW_DIR)/7_6_trunk.spef" \
+		$(BASE_ENV) $(ROUTING_ENV) $(CORNER_ENV) RCX_RULES=$(RCX_RULES) \
+		ECO2_ROUTE_END_ITERATION=$(ECO2_ROUTE_END_ITERATION) ECO2_ROUTE_ATTEMPTS=$(ECO2_ROUTE_ATTEMPTS) ROUTE_ALLOW_MARKERS=$(ROUTE_ALLOW_MARKERS) \
+		flow/route_attempts.sh $(FLOW_DIR)/7_6_trunk_placed.odb $(FLOW_DIR)/7_6_trunk_retry.odb $(ECO2_ROUTE_ATTEMPTS) \
+		/usr/bin/time -v $(OPENROAD) flow/trunk_route.tcl
+
+finish: trunk_route
 	@$(STAGE) finish $(LOGS)/8_finish.log \
-		"$(FLOW_DIR)/7_5_eco3.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
+		"$(FLOW_DIR)/7_6_trunk.odb flow/finish.tcl flow/rename_nets.tcl flow/libraries.tcl scripts/timing_report.tcl $(FLOW_SDC) $(RCX_RULES)" \
 		"$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef" \
 		$(BASE_ENV) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/finish.tcl
 

@@ -2,7 +2,7 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(THREADS)
-read_db $results/7_5_eco3.odb
+read_db $results/7_6_trunk.odb
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/flow.sdc
