@@ -8,14 +8,14 @@ decoder, with which it exchanges LLRs and hard decisions. The ports,
 registers and protocols are specified in *Faial-DET interface*, and the sizes
 and margins are derived in *Faial-DET budgets*.
 
-These notes describe the block as laid out in run r26, with the ingress,
+These notes describe the block as laid out in run r28, with the ingress,
 retire and APB paths mended after release 1.0. The project's own items that
 it still misses are listed in ``signoff/pending`` with their figures, and
 the ones that concern you are repeated below (the ``clk_det`` insertion
-delay and the OCC pulse at SS). The figures come from run r26 (``make
-signoff`` from a clean checkout, with the three post-route ECO rounds) of
-the four-detector block with 80 scan chains, or from runs r25, r24, r23 and
-r21 before it, and each names the run that produced it. Where a figure is still that of run r18
+delay and the OCC pulse at SS). The figures come from run r28 (``make
+signoff``, with the three post-route ECO rounds and the clock trunk spacing
+stage) of the four-detector block with 80 scan chains, or from runs r26,
+r25, r24, r23 and r21 before it, and each names the run that produced it. Where a figure is still that of run r18
 (three detectors, 64 chains), the text says so.
 
 Hand-off views
@@ -93,7 +93,11 @@ SoC signal can be routed over it.
        ``clk_det``, ``rst_det_n`` at the centre (2)
      - 248
 
-The pin order of run r26 (``faial_det_pins.csv``) has these counts, the same as in runs r21 to r25.
+The pin order of run r28 (``faial_det_pins.csv``) has these counts, the same as in runs r21 to r27.
+It equals run r27's pin for pin. Each pin keeps its edge and layer, but 349
+of the 419 pins sit at other offsets along their edges than in run r26,
+because the pin placer sets each pin from the placement of the cells that
+it connects.
 
 Clocks
 ------
@@ -123,12 +127,12 @@ arrival at the registers on both sides, so you must balance the branch of
 your tree that ends at a clock pin of the block against the branches that
 end at the decoder and the retire receiver. The table gives the clock
 latency from each clock port to the block's registers in function, as the
-hand-off views of run r26 give it in ``faial_det_latency.csv`` (the mean of
+hand-off views of run r28 give it in ``faial_det_latency.csv`` (the mean of
 the early and late arrivals on the extracted parasitics). The earliest and
 latest registers come from the clock report at SS (``make clock-report`` on
 the routed and extracted database, without derates).
 
-.. list-table:: Clock latency of run r26
+.. list-table:: Clock latency of run r28
    :header-rows: 1
 
    * - clock port
@@ -136,16 +140,16 @@ the routed and extracted database, without derates).
      - mean at FF
      - earliest and latest register at SS
    * - ``clk_det``
-     - 372.0 ps
-     - 245.9 ps
-     - 345.5 to 404.3 ps
+     - 388.2 ps
+     - 256.2 ps
+     - 363.2 to 422.3 ps
    * - ``clk_smp``
-     - 237.0 ps
-     - 150.6 ps
-     - 224.0 to 250.6 ps
+     - 233.1 ps
+     - 147.9 ps
+     - 220.3 to 244.6 ps
    * - ``pclk``
-     - 182.5 ps
-     - 109.3 ps
+     - 144.6 ps
+     - 87.6 ps
      -
 
 The views do not list ``scan_clk``. Run r18 measured its mean in shift at
@@ -155,9 +159,9 @@ arrival that the flow's session finds, as the run record *r18 Hand-off
 results* explains.
 
 The specification limits the ``clk_det`` insertion delay to 350 ps at SS,
-OCC and root gate included, to match the decoder's tree. Run r26 misses that
-limit, and its latest register (a detector 1 register) sees the clock
-404.3 ps after the port.
+OCC and root gate included, to match the decoder's tree. Run r28 misses that
+limit, and its latest register (a detector 2 register) sees the clock
+422.3 ps after the port.
 
 Port timing
 -----------
@@ -325,13 +329,13 @@ are not tested at speed, because each controller pulses only its own domain.
 Your patterns must not expect a value across them in capture. Every other
 crossing keeps its bounded delay in every mode.
 
-The pulse simulation of run r26 (``make occ-pulse``, routed netlist with the
+The pulse simulation of run r28 (``make occ-pulse``, routed netlist with the
 extracted delays of each corner) moves each controller from shift to capture
 and back four times with each tester habit. At every root gate and at the
 latest register of every branch it finds exactly two pulses per capture,
 their rising edges one period apart. At FF every phase is full with both
-habits. At SS four clk_det registers (in detectors 0, 1 and 2, and the
-``dec_rd_valid`` register) see low phases of 549 to 553 ps, rounded, against
+habits. At SS four clk_det registers (in detectors 0, 2 and 3, and
+``llr_bank_rdata[38]``) see low phases of 547 to 551 ps, rounded, against
 the 553 ps that a full pulse needs, because the tree delays their falling edge more than their
 rising edge, and the specification's pulse limit is not met there. Along
 the path to the worst of them, the slow-corner falling edge arrives 44.5 ps
@@ -347,7 +351,7 @@ and M8 and M9 for power alone. It expects one VDD and one VSS feed point on M9
 every 50 um, fed from the SoC's flip-chip bumps, which gives 54 VDD and 60
 VSS points on the four-detector outline (run r21).
 
-.. list-table:: Static IR drop and power of run r26 (sign-off run)
+.. list-table:: Static IR drop and power of run r28 (sign-off run)
    :header-rows: 1
 
    * - rail
@@ -355,16 +359,16 @@ VSS points on the four-detector outline (run r21).
      - static drop at the worst instance
      - limit
    * - VDD
-     - 103.1 mW (44.3 mW in standard cells, 58.8 mW in the SRAMs)
-     - 7.6 mV (1.08%)
+     - 103.2 mW (44.4 mW in standard cells, 58.8 mW in the SRAMs)
+     - 6.99 mV (1.00%)
      - 3%
    * - VSS
      - the return of the same current
-     - 6.7 mV (0.95%)
+     - 7.31 mV (1.04%)
      - 3%
 
-The power of the four-detector block under the same workload is 49.4 mW in
-standard cells at SS (run r26's idle-ratio check, SRAMs left out).
+The power of the four-detector block under the same workload is 49.6 mW in
+standard cells at SS (run r28's idle-ratio check, SRAMs left out).
 
 The IR analysis is static, from ideal supplies at the feed points, with 3 mW
 assumed for each SRAM as the specification states. The block takes the whole
@@ -375,7 +379,7 @@ drop on top of the block's 3%.
 
 The specification also limits the block's idle standard-cell power, with no
 sector in flight and both fast clocks running, to 15% of its power under the
-sustained workload. Run r26 measures 11.4% (5.649 of 49.439 mW at SS),
+sustained workload. Run r28 measures 11.6% (5.749 of 49.609 mW at SS),
 within the limit, after the clock buffers below the leaf gates became LVT
 (run r21, with SLVT buffers there, measured 16.0%).
 

@@ -27,3 +27,4 @@ r24_second_eco,frozen (four detectors),second post-route ECO round on r23 and si
 r25_release,frozen (four detectors),make signoff from a clean checkout of 59bfd79 and signoff run --release; SIGNOFF PASS in both,15.8,0.0,103.0,0.0,2.9,0,0 router markers; routing check and DRC deck clean,26302,r25_release.rst
 r26_mended_ports,25402c6 (three port faults mended; 32-word FIFO),make signoff from a clean clone of 25402c6 pulled to c6f14d7 (eco2 slew repair and eco3); whole sign-off run on its database: 26 groups pass and rtl fails (SIGNOFF FAIL); clk_det from the sign-off slack reports,29.6,0.0,90.6,0.0,4.1,0,0 router markers; routing check and DRC deck clean,26710,r26_mended_ports.rst
 r27_kept_flops,25402c6 with every flip-flop kept apart in synthesis (7623058),make signoff from a clean clone of 840714b pulled to 1e9767d (each ECO router attempt in a fresh process since 53cf11b) and its sign-off command run again alone; whole sign-off run: 26 groups pass and routing fails on two M7 spacing markers (SIGNOFF FAIL); clk_det from the sign-off slack reports and clk_smp from the finishing stage's report,16.9,0.0,112.8,0.0,1.5,0,0 router markers; sign-off routing check: 2 M7 Metal Spacing markers,26817,r27_kept_flops.rst
+r28_trunk_spacing,25402c6 with every flip-flop kept apart in synthesis (7623058),make signoff in a copy of r27's build pulled to 7ae52b4: r27's databases to eco3_route and the trunk spacing stage (trunk and trunk_route) on them; whole sign-off run: 27 groups pass (SIGNOFF PASS); clk_det from the sign-off slack reports and clk_smp from the finishing stage's report,16.9,0.0,112.8,0.0,1.5,0,0 router markers; sign-off routing check clean,26817,r28_trunk_spacing.rst

@@ -8,11 +8,10 @@ pass limit is reached, and streams the hard decisions out. The block is
 implemented flat in ASAP7 at 850 MHz as the single level `faial_det`, with 17
 SRAMs of 2048 x 39 bits in a row along the north edge.
 
-![Routed block of run r27](runs/r27_route.png)
+![Routed block of run r28](runs/r28_route.png)
 
-**The current layout is run r27, of the RTL of commit 25402c6 with the
-synthesis of commit 7623058, and its whole sign-off run ends SIGNOFF FAIL on two M7 spacing markers
-between two clk_det tree nets.**
+**The current layout is run r28, of the RTL of commit 25402c6 with the
+synthesis of commit 7623058, and its whole sign-off run ends SIGNOFF PASS.**
 Commit 25402c6 mends three faults at the ports of release 1.0 (commit
 59bfd79): a sector cut short after 18L-2 or 18L-1 pairs was detected and
 retired as complete, a few starts a few pairs apart overflowed the sample
@@ -21,54 +20,47 @@ FIFO and lost the whole sector behind them, and an APB write set up during
 top-level bench fail on 59bfd79 and pass now. Commit 7623058 keeps every
 flip-flop apart in synthesis, so that the sign-off rtl group can pair each
 register of the RTL with one of the netlist (98 more flops, 0.06% of the
-cell area). The layout before it, run r26, failed that group because
-synthesis had merged registers that load the same value (`w_slot`,
-`start_slot_q`, `job_slot_q` and `djob_slot_q` of the sector manager, for
-one).
+cell area).
 
-Run r27 is `make signoff THREADS=12` from a clean clone, pulled on the way
-to 1e9767d (record *r27 Layout with every register's flops kept apart*). Its
-second post-route ECO round first stopped on 399 router markers. They came
-from the router itself: a `detailed_route` called again in the process
-where an earlier call had stopped on a pin without an access point
-(DRT-1231) started from the stopped call's markers and kept them, and the
-same database, read in a fresh process, showed 2 markers after one pass. Since commit 53cf11b every
-router attempt of the second and third rounds runs in a process of its own,
-and r27's second round routed with 0 markers at its second attempt. The
-whole sign-off run, `signoff run signoff/faial_det.toml --record` on the
-routed database, passes 26 groups, among them rtl (7 of 7: every register
-paired, 40 of 110,607 compare points on 20,000 random cycles and the rest
-proved), crossings, gatesim 24 of 24, DRC, LVS, IR, power, and slack in
-func, shift and capture at SS and FF (setup +16.9 ps, hold +1.5 ps). It
-fails the routing group on two Metal Spacing markers on M7 at (231.168,
-152.107) and (231.168, 152.118) um, between `clk_det_channel4_run1_0_net`
-and `clk_det_detector1_level1_4_net`, which the router did not report. The
-trunk net carries the `clock_trunk` rule of `flow/cts.tcl` (three minimum
-widths, double spacing), so its 96 nm wire lies 64 nm from the other net's
-wire, while the kit's M7 spacing table asks 72 nm beside a wire wider than
-33 nm. The rule's spacing must rise to at least 72 nm, which needs the
-layout to be run again from the clock tree stage, so r27 is not signed
-off. The first sign-off run on the same database was
-stopped after its crossings group failed on an entry of the crossing list
-that still named the binary read pointer of the sample FIFO, which
-synthesis no longer merges with the Gray pointer; commit 1e9767d drops it.
-The figures in the table below are those of r27 unless a row names another
-run. Release 1.0 (commit 59bfd79, run r25) stays the signed-off release,
-with the three faults above; r27 is not a release until a sign-off run
-passes on it.
+Run r28 is `make signoff THREADS=12 SIGNOFF_ARGS=--record` on the flow of
+commit 7ae52b4 (record *r28 Clock trunk spacing repaired by ECO on run r27's
+routed database*). It keeps run r27's databases from synthesis to the third
+post-route ECO round, whose stages were up to date, and adds the stages
+`trunk` and `trunk_route` on the routed database. The router reads a routed
+wire of the `clock_trunk` rule at the layer's own width, so an ECO route
+could leave a gap beside a 96 nm trunk wire that the technology LEF forbids:
+run r27's sign-off routing group found one, 64 nm on M7 where the LEF asks
+72 nm. The trunk stage raises the rule's spacing to the LEF's and patches
+the trunk wires to their drawn width. Its route found the same gap in its
+first pass and ended with 0 markers, with setup unchanged.
+
+The whole sign-off run on r28 (`signoff run signoff/faial_det.toml
+--record`, 8,572 s) passes all 27 groups that apply, among them rtl (7 of 7:
+every register paired, 40 of 110,607 compare points on 20,000 random cycles
+and the rest proved), routing, crossings, gatesim 24 of 24, DRC, LVS, IR,
+power, and slack in func, shift and capture at SS and FF (setup +16.9 ps,
+hold +1.5 ps). The groups lock, frozen, antenna, rebuilt, levels, faults
+and record do not apply to the run, and the sign-off command reports them as not
+applicable. The figures in the table below are those of r28 unless a row
+names another run. Release 1.0 (commit 59bfd79, run r25) stays the last
+release, with the three faults above: a sign-off run with `--release`
+allows no open item, and the items below are open.
 
 The project's own items that stay open are in `signoff/pending`: clk_det
 insertion delay (422.3 ps against 350 ps, three attempts), the OCC low
 phase at SS at four clk_det registers (547 to 551 ps against 553 ps), 45
 clock pins over 60 ps at TT (worst 71.2 ps, on leaf gates of clock drivers
 that the second ECO round enlarged), and the mutant survivors. What is
-closed on r27: scan shift through all 80 chains, the four-state reset
+closed on r28: scan shift through all 80 chains, the four-state reset
 check, the idle ratio (11.6%), the SLVT share, clk_det skew and both clk_smp
-limits, the two throughput goals (2.000 and 2.219 passes per sector) and
-the outline. The own gate-level bench (`make gate-bench`) and the lockstep
-check have not been run on r27's routed netlist (the lockstep check passes 16 of 16 runs on its
-synthesized netlist). The integration notes still give the figures of run
-r26, the last layout that passed every sign-off group but rtl.
+limits, the two throughput goals (2.000 and 2.219 passes per sector), the
+outline, and the lockstep check on the routed netlist (16 of 16 runs). The
+own gate-level bench (`make gate-bench`) was still running on r28's
+routed netlist when this was written: 24 of its 36 runs had finished, and
+all 24 pass (see the table). The ECO routes before the trunk stage still read the trunk
+at the layer's width, and the first ECO round's route (`flow/eco_route.tcl`)
+still calls the router again in the same process after a stop on a pin
+without an access point, which the second and third rounds no longer do.
 
 **RTL freeze.** The RTL is frozen again with the four-detector outline: a die
 of 489.024 x 305.640 um (core 484.704 x 301.320 um), derived in the budgets
@@ -85,7 +77,7 @@ keeps the outline.
 
 ## Targets and results
 
-Figures name the run that made them: `r05` to `r27` are records in `runs/`,
+Figures name the run that made them: `r05` to `r28` are records in `runs/`,
 `bench` is `signoff run --only lock,design,bench,coverage,mutants` on the
 commit that carries this README, and `own` is the project's own script named
 in the row. Figures that involve the SRAM rest on its typical-only timing
@@ -97,34 +89,34 @@ placement or global-route parasitics.
 | completed passes per sector (`bench_completed_passes_per_sector`) | at least 1.7 | 2.000, no pass aborted, 8 steady sectors at the full rate, pass limit 4 | bench, workload | met |
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
-| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r27 (sign-off gatesim) | r27, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | 36 of 36 runs (12 bench runs from seed 1, seed 2 and closed gates) on the synthesized netlist of 25402c6, the RTL of r26; on r26's routed netlist the 4 runs that finished pass (detect from both seeds and closed gates, workload from seed 1, 17 to 59 minutes a run) and the other 32 were not run to the end; 36 of 36 on r24's routed netlist of the RTL before 25402c6 | r26, own, `make gate-bench` | met on the synthesized netlist |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r27, sign-off; bench | met |
+| testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r28 (sign-off gatesim) | r28, sign-off | met |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | on r28's routed netlist 24 of the 36 runs (12 bench runs from seed 1, seed 2 and closed gates) finished and pass: ingress, apb, reset_det, idle, backpressure, testmode and reset_apb from all three starts, detect from both seeds and later from seed 1; detect from closed gates, evict, reset_smp, workload and the other two later runs had not finished; 36 of 36 on the synthesized netlist of 25402c6, and on r24's routed netlist of the RTL before 25402c6 | r28, r26, own, `make gate-bench` | met on the synthesized netlist; 24 of 36 on the routed one |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r28, sign-off; bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
 | planned size | 100,000 cells, synthesis at most 1.5 times | 139,594 cells from the synthesis of 25402c6 with every flop kept apart (r27; r26: 139,163) | r27, r19 | within the bar |
 | starting utilization, aspect | 53%, 1.6:1 | 53.0%, 1.6:1; 56% after placement | r19 | met |
 | clk_det setup at placement | no worse than -59 ps | +5.6 ps (r26: +2.7 ps) | r27 | met |
 | scan chains | at most 500 flops, one domain each, none ending on a synchronizer's first stage | 80 chains (76 clk_det, 3 clk_smp, 1 pclk), longest 465, ordered again after the tree | r27 | met |
-| scan shift through every chain | every chain flushes | 80 of 80 on r27's routed database | r27, own, `make scan-shift-sim` | met |
-| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r27 | r27, own, `make reset-x-sim` | met |
-| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,667 behind two, 1,624 behind one) | r27, own, `make clock-report` | met |
-| clk_det insertion delay | at most 350 ps | 422.3 ps on the routed, extracted block (r26: 404.3 ps, r25: 433.2 ps); trunk 259.7 ps against 155 ps, multiplexer and root gate 74.3 ps against 60 ps, leaf buffers 64.6 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage) | r27, r22, own, `make clock-report` | open |
-| clk_det skew | at most 80 ps | 59.1 ps on the routed, extracted block | r27, own, `make clock-report` | met |
-| clk_smp insertion delay, skew | 350 ps, 80 ps | 244.6 ps, 24.3 ps on the routed, extracted block | r27, own, `make clock-report` | met |
-| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 45 of 38,154 over 60 ps, worst 71.2 ps, the ten worst on leaf gates of three drivers that the second ECO round enlarged (r26: 8, worst 64.7 ps); the sign-off clocks group passes 27 of 27 | r27, sign-off, own, `make clock-slew` | open |
+| scan shift through every chain | every chain flushes | 80 of 80 on r28's routed database | r28, own, `make scan-shift-sim` | met |
+| no unknown control output after reset, four-state | none | 10 of 10 on the routed netlist of r28 | r28, own, `make reset-x-sim` | met |
+| gates in front of a fast clock sink | two at most | 0 sinks behind more than two (clk_det 33,667 behind two, 1,624 behind one) | r28, own, `make clock-report` | met |
+| clk_det insertion delay | at most 350 ps | 422.3 ps on the routed, extracted block, as in r27 (r26: 404.3 ps, r25: 433.2 ps); trunk 259.7 ps against 155 ps, multiplexer and root gate 74.3 ps against 60 ps, leaf buffers 64.6 ps against 60 ps; three attempts (r18 464.2 ps routed, r21 417.7 ps routed, r22 396.4 ps at the tree stage) | r28, r22, own, `make clock-report` | open |
+| clk_det skew | at most 80 ps | 59.1 ps on the routed, extracted block | r28, own, `make clock-report` | met |
+| clk_smp insertion delay, skew | 350 ps, 80 ps | 244.6 ps, 24.3 ps on the routed, extracted block | r28, own, `make clock-report` | met |
+| clock-pin slew | at most 60 ps at the typical corner | every clock pin, SRAMs and gates included: 45 of 38,154 over 60 ps, worst 71.2 ps, the ten worst on leaf gates of three drivers that the second ECO round enlarged (r26: 8, worst 64.7 ps); the sign-off clocks group passes 27 of 27 | r28, sign-off, own, `make clock-slew` | open |
 | hold after the hold stage, both corners | no negative slack | +10.0 ps against a 10 ps target | r27 | met before routing |
 | setup and hold at global route, no overflow | no negative slack | no overflow; clk_det setup +0.0 ps, hold -4.6 ps on 4 endpoints, for the post-route ECO (global-route estimate) | r27 | hold left to the ECO |
-| detailed routing | no violation | the router leaves 0 markers after the detailed route, the ECO route, and the incremental routes of the second ECO round (second attempt) and the third; the sign-off routing check finds two M7 Metal Spacing markers between two clk_det tree nets, because the trunk rule spaces its 96 nm wires 64 nm from others where the kit asks 72 nm | r27, sign-off | open |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +16.9 ps, hold +1.5 ps over the three modes and two corners (sign-off slack group, 63 of 63; r26: +29.6 ps and +4.1 ps) | r27, sign-off | met |
-| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, crossings and rtl pass on r27 (rtl 7 of 7: every register paired, 40 of 110,607 compare points on 20,000 random cycles); on r26 rtl failed because synthesis had merged registers of equal load | r27, sign-off | met |
-| netlist against RTL in simulation | every output and named flop equal | outputs and 2,022 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles) on r27's synthesized netlist; r26: 1,970 flops on its synthesized and routed netlists; r27's routed netlist not run | r27, r26, own, `make lockstep` | met for those flops and runs |
-| SLVT share | at most 25% of instances | 2.2% of r27's 146,139 instances | r27, own, `make slvt-share` | met |
-| idle standard-cell power | at most 15% of full load | 11.6% on r27's routed netlist with its parasitics (5.749 of 49.609 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r27, own, `make idle-ratio` | met |
-| static IR drop | 3% per rail | VDD 1.00% (6.99 mV), VSS 1.04% (7.31 mV), at the workload's 103.2 mW (estimates: SRAM power is assumed) | r27, sign-off | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round repairs slew on extracted wires | r27, sign-off | met |
-| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 547 to 551 ps against 553 ps, with both habits (r26: four, 549 to 553 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r27, own, `make occ-pulse` | open |
-| DRC, LVS, antennas | clean | r27: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r27, sign-off | met |
+| detailed routing | no violation | the sign-off routing group passes (5 of 5), with the clock trunk held to the LEF's spacing; the router leaves 0 markers after each route, and the trunk stage's route found and repaired the one 64 nm gap beside a trunk wire that the second ECO round had left (two markers in r27's sign-off run) | r28, sign-off | met |
+| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | setup +16.9 ps, hold +1.5 ps over the three modes and two corners (sign-off slack group, 63 of 63; r27 the same, r26: +29.6 ps and +4.1 ps) | r28, sign-off | met |
+| size, structure, equivalence, crossings | signoff groups | size, structure, equiv, crossings and rtl pass on r28 (rtl 7 of 7: every register paired, 40 of 110,607 compare points on 20,000 random cycles); on r26 rtl failed because synthesis had merged registers of equal load | r28, sign-off | met |
+| netlist against RTL in simulation | every output and named flop equal | outputs and 2,022 flops equal in every clk_det cycle of 16 runs (12 bench runs, four random-stimulus runs of 200,000 cycles) on r28's routed netlist and on r27's synthesized netlist, the same synthesis; r26: 1,970 flops on its synthesized and routed netlists | r28, r27, own, `make lockstep` | met for those flops and runs |
+| SLVT share | at most 25% of instances | 2.2% of r28's 146,139 instances | r28, own, `make slvt-share` | met |
+| idle standard-cell power | at most 15% of full load | 11.6% on r28's routed netlist with its parasitics (5.749 of 49.609 mW at SS, SRAMs left out); r21 with SLVT buffers below the leaf gates: 16.0% | r28, own, `make idle-ratio` | met |
+| static IR drop | 3% per rail | VDD 1.00% (6.99 mV), VSS 1.04% (7.31 mV), at the workload's 103.2 mW (estimates: SRAM power is assumed) | r28, sign-off | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met (sign-off electrical group, 19 of 19); the second ECO round repairs slew on extracted wires | r28, sign-off | met |
+| OCC pulses on the routed netlist, SS and FF | two full pulses, no runt, both tester habits | FF passes with both habits; at SS four clk_det registers see low phases of 547 to 551 ps against 553 ps, with both habits (r26: four, 549 to 553 ps), because the tree delays the falling edge more than the rising one (44.5 ps more at r24's worst register) | r28, own, `make occ-pulse` | open |
+| DRC, LVS, antennas | clean | r28: DRC and LVS groups pass; antennas are not judged, since the kit has no antenna rules (see *Antenna check* in doc/) | r28, sign-off | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -140,15 +132,15 @@ also need the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the flow through global placement and scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan check, beside `signoff run --only lock,design,bench,coverage,mutants`, the reference-model and unit tests and the OCC pulse simulation on the RTL; then the capture-exception check and the failing cases of the floorplan and capture checks |
-| `make signoff` | builds the block to its GDS (routing sessions and the three post-route ECO rounds included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report and the clock-pin slew report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side; `SIGNOFF_ARGS=--record` makes the sign-off run renew `runs/signoff.csv` |
+| `make signoff` | builds the block to its GDS (routing sessions, the three post-route ECO rounds and the trunk spacing stage included), then writes the hand-off views and runs `signoff run signoff/faial_det.toml` on every check in func, shift and capture at SS and FF, the clock report and the clock-pin slew report on the routed and extracted database, the own checks, the floorplan check, the OCC pulse simulation and the capture check, side by side; `SIGNOFF_ARGS=--record` makes the sign-off run renew `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-local` | the testbench in Verilator, one line per run |
 | `make bench-later-case` | shows the later-pass run failing on a manager that ignores the rule |
 | `make gate-bench GATE_NETLIST=F` | the bench on a gate-level netlist from random states and from closed clock gates; `make gate-bench-case` shows it failing |
-| `make lockstep LOCKSTEP_NETLIST=F` | the 12 bench runs and four random-stimulus runs of 200,000 clk_det cycles with the gate-level netlist F beside the RTL on the same inputs, comparing every output and the 1,970 flops that `tests/cases/lockstep_registers.txt` names in every clk_det cycle (outside CI; with three jobs about 15 minutes on a synthesized netlist and an hour on a routed one); `make lockstep-case` shows it failing on a netlist with the data inputs of two flops swapped |
+| `make lockstep LOCKSTEP_NETLIST=F` | the 12 bench runs and four random-stimulus runs of 200,000 clk_det cycles with the gate-level netlist F beside the RTL on the same inputs, comparing every output and the flops that `tests/cases/lockstep_registers.txt` names (2,022 on the netlists of r27 and r28) in every clk_det cycle (outside CI; with three jobs about 15 minutes on a synthesized netlist, and 75 minutes on r28's routed one beside its sign-off run); `make lockstep-case` shows it failing on a netlist with the data inputs of two flops swapped |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates the bench vectors from `model/` |
-| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco2_route eco3 eco3_route finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and `eco2_route` routes only the nets it changes, and `eco3` and `eco3_route` run those scripts once more on the result, leaving the clock drivers alone; each router attempt of `eco2_route` and `eco3_route` runs in a fresh process |
+| `make synth floorplan pdn feed-points scan global_place stitch place cts restitch hold global_route route eco eco_route eco2 eco2_route eco3 eco3_route trunk trunk_route finish gds views` | flow stages, each saving its database or files under `build/faial_det/`; `eco` and `eco_route` repair the routed, extracted block and route the repaired netlist in full, `eco2` repairs what that route left (slew and capacitance, setup, hold, slow clock edges) and `eco2_route` routes only the nets it changes, and `eco3` and `eco3_route` run those scripts once more on the result, leaving the clock drivers alone; `trunk` raises the clock trunk rule's spacing to the LEF's and patches the trunk wires to their drawn width, so that `trunk_route` repairs the gaps beside them that the router cannot see on a routed database (see `flow/trunk.tcl`); each router attempt of `eco2_route`, `eco3_route` and `trunk_route` runs in a fresh process |
 | `make clock-report` | insertion delay, skew, gates in front of each sink and the latest path by stage for each fast domain (`CLOCK_DATABASE`, and `CLOCK_SPEF` for a routed one) |
 | `make clock-slew` | clock-pin slew at the typical corner (a report: it prints the count over 60 ps and the ten worst pins, and does not fail) |
 | `make clock-tree-picture` | a picture of the clk_det tree above its leaf gates |
@@ -163,9 +155,9 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit 840714b (the synthesis that keeps flops apart) with an empty home
-folder passed all 12 checks in about 1,290 s (22 minutes), beside other
-runs; one of commit fc6f1ff on an idle machine took 1,164 s
+commit 7ae52b4 (the trunk stage) with an empty home folder passed all 12
+checks in about 1,560 s (26 minutes), beside a route on 12 threads; one of
+commit fc6f1ff on an idle machine took 1,164 s
 (19 minutes), inside the 20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
