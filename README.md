@@ -26,7 +26,8 @@ Run r28 is `make signoff THREADS=12 SIGNOFF_ARGS=--record` on the flow of
 commit 7ae52b4 (record *r28 Clock trunk spacing repaired by ECO on run r27's
 routed database*). It keeps run r27's databases from synthesis to the third
 post-route ECO round, whose stages were up to date, and adds the stages
-`trunk` and `trunk_route` on the routed database. The router reads a routed
+`trunk` and `trunk_route` on the routed database (a clean checkout builds
+the same, stage by stage). On a routed database the router's check takes a
 wire of the `clock_trunk` rule at the layer's own width, so an ECO route
 could leave a gap beside a 96 nm trunk wire that the technology LEF forbids:
 run r27's sign-off routing group found one, 64 nm on M7 where the LEF asks
