@@ -219,7 +219,8 @@ The trunk climbs from the main root gate to the lower edge of the SRAM row
 and runs east and west along it to the outermost channel mouths, with no
 run that passes its loads and turns back. A tap buffer at each mouth drives
 the channel's leaf gates and SRAM gates. The trunk's nets take a rule of
-triple width and double spacing on M6 and M7, and every clock net that drives
+triple width on M6 and M7, with the technology LEF's spacing beside a wide
+wire (72 nm, above double spacing), and every clock net that drives
 no register is routed on M6 and M7, because the global router takes one
 layer range for all of them.
 

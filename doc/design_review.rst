@@ -327,7 +327,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        the same clk_det figures, clk_smp 240.4 ps and 30.6 ps; release
        build r25: clk_det 433.2 ps and 59.3 ps, clk_smp 240.4 ps and
        30.5 ps; run r26: clk_det 404.3 ps and 58.7 ps, clk_smp 250.6 ps and
-       26.6 ps); the third attempt
+       26.6 ps; run r28: clk_det 422.3 ps and 59.1 ps, clk_smp 244.6 ps and
+       24.3 ps); the third attempt
        (run r22, bank registers fenced low, shared runs, larger root gates)
        reached 396.4 ps at the tree stage; the retire registers are fenced
        at the mouth of channel 8
@@ -340,8 +341,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        in leakage of the SLVT buffers below the shut leaf gates and 1.91 mW
        in the branches behind the root gates; with those buffers in LVT,
        run r23 gives 11.6% (5.777 of 49.987 mW), run r24 11.6% (5.780 of
-       49.995 mW), the release build r25 11.6% (5.779 of 49.994 mW) and run
-       r26 11.4% (5.649 of 49.439 mW), within the 15% limit
+       49.995 mW), the release build r25 11.6% (5.779 of 49.994 mW), run
+       r26 11.4% (5.649 of 49.439 mW) and run r28 11.6% (5.749 of
+       49.609 mW), within the 15% limit
      - covered
    * - R9
      - run r05: 28,124 flops and 141,815 logic cells; run r10: 102,550
@@ -355,8 +357,9 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        run r24, after the second post-route ECO round: setup +21.4 ps at
        SS, hold +2.7 ps at FF, and the sign-off run passes; the release
        build r25 from a clean checkout: setup +15.8 ps, hold +2.9 ps, and
-       the sign-off run passes with and without the release bars (SRAM
-       paths are estimates on its typical-only model)
+       the sign-off run passes with and without the release bars; run r28,
+       of the mended RTL: setup +16.9 ps, hold +1.5 ps, and the sign-off run
+       passes (SRAM paths are estimates on the typical-only model)
      - covered
    * - R14
      - ``test=backpressure``, eleven evictions with ``ret_ready`` low, three
@@ -412,7 +415,8 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        netlist of run r23 with SDF delays, both tester habits: FF passes, SS
        misses a full pulse by up to 7 ps at five clk_det registers (run r21:
        4 ps at three; run r24: as r23, 546 to 553 ps against 553 ps; the
-       release build r25: 547 to 552 ps; run r26: 549 to 553 ps at four),
+       release build r25: 547 to 552 ps; run r26: 549 to 553 ps at four;
+       run r28: 547 to 551 ps at four),
        because the falling edge gains
        44.5 ps on the rising one through the tree's buffers
      - open, listed in the pending items

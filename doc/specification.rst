@@ -526,7 +526,8 @@ Clock tree and power
 --------------------
 
 The clk_det tree starts at ``occ_det``, passes the root gates, and runs as a
-straight trunk on M6 and M7, at triple width and double spacing, up to the SRAM row
+straight trunk on M6 and M7, at triple width and with the technology LEF's
+spacing beside a wide wire (72 nm, above double spacing), up to the SRAM row
 and along it to the channel mouths. Every register and SRAM clock pin of a
 fast domain is reached through the root gate beside its OCC and at most one
 leaf gate: an inferred gate, which for bank registers includes the bank's

@@ -156,9 +156,10 @@ signs the block off. The own checks cover what it does not measure.
 `make ci` runs the flow and the sign-off groups side by side on half of the
 threads each (`.ci/run` gives it 12), and the three checks of the placed
 database side by side too. A dry run of `.ci/run` on a clean checkout of
-commit 7ae52b4 (the trunk stage) with an empty home folder passed all 12
-checks in about 1,560 s (26 minutes), beside a route on 12 threads; one of
-commit fc6f1ff on an idle machine took 1,164 s
+commit 2cddbf3 (the trunk stage and r28's record) with an empty home folder
+passed all 12 checks in about 1,270 s (21 minutes), beside gate-level bench
+runs; one of 7ae52b4 took about 1,560 s beside a route on 12 threads, and
+one of commit fc6f1ff on an idle machine took 1,164 s
 (19 minutes), inside the 20 minutes that the requirements aim at. Make `build/` a link to a cache
 folder if you want builds to survive a fresh checkout; a stage is redone only
 when the content of its inputs changes.
