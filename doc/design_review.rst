@@ -382,8 +382,13 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
        the other 34 runs pass there too (workload from seed 1 3,126 s), so
        all 36 pass on r24's routed netlist; r25's and r26's netlists have
        had only the sign-off gate-level simulation (24 of 24); all 36 pass
-       on the synthesized netlist of the RTL of r26 (commit 25402c6)
-     - covered on r24's routed netlist and on r26's synthesized netlist
+       on the synthesized netlist of the RTL of r26 (commit 25402c6); on
+       the routed netlist of run r28, of that RTL, 35 pass, workload from
+       seed 1 and seed 2 with a 7,200 s limit (3,513 and 3,470 s), while a
+       workload run from seed 1 at the default 3,600 s limit stopped on its
+       time-out and the workload run from closed gates had not finished
+     - covered on r24's routed netlist and on r26's synthesized netlist;
+       35 of 36 on r28's routed netlist
    * - R17
      - ``tests/occ/run.sh`` from X, all-zero, all-one and random power-up
        states with ``scan_clk`` static
@@ -408,8 +413,10 @@ on the RTL in ``signoff run --only bench``. The Murphi models pass in
    * - R23
      - as R16, with every enable flop and clock-gate latch starting at 0
        (the closed-gate start of ``make gate-bench``), all 12 runs on r24's
-       routed netlist and on the synthesized netlist of r26's RTL
-     - covered on r24's routed netlist and on r26's synthesized netlist
+       routed netlist and on the synthesized netlist of r26's RTL; on r28's
+       routed netlist 11 of the 12 pass and workload had not finished
+     - covered on r24's routed netlist and on r26's synthesized netlist;
+       11 of 12 on r28's routed netlist
    * - R24
      - ``tests/occ/run.sh`` on the RTL; ``make occ-pulse`` on the routed
        netlist of run r23 with SDF delays, both tester habits: FF passes, SS

@@ -215,12 +215,32 @@ sign-off run, in 75 minutes::
 
 ``make gate-bench`` ran on the same netlist in instances of one to three
 bench runs each (``GATE_RUNS``, and ``GATE_SEEDS`` for the workload), side
-by side. When this record was written, 24 of the 36 runs had finished, and
-all 24 pass: ingress, apb, reset_det, idle, backpressure, testmode and
-reset_apb from seed 1, seed 2 and closed gates, detect from both seeds
-(1,151 and 1,153 s) and later from seed 1 (995 s). Detect from closed
-gates, evict, reset_smp, workload and later from seed 2 and closed gates
-had not finished.
+by side, with its default limit of 3,600 s a run unless stated:
+
+.. list-table:: Gate-level bench on r28's routed netlist
+   :header-rows: 1
+
+   * - runs
+     - result
+   * - ingress, apb, reset_det, idle, backpressure, testmode, reset_apb,
+       reset_smp, later, detect, evict, each from seed 1, seed 2 and closed
+       gates (33 runs)
+     - all pass; the longest, evict, took 1,622 to 1,708 s
+   * - workload from seed 1, default limit
+     - FAIL: stopped on the 3,600 s time-out, beside other bench runs, the
+       end of the sign-off run and a CI dry run
+   * - workload from seed 1, ``GATE_RUN_LIMIT=7200``
+     - passes in 3,513 s
+   * - workload from seed 2, ``GATE_RUN_LIMIT=7200``
+     - passes in 3,470 s
+   * - workload from closed gates
+     - not finished: it started after seed 2, and was still running when
+       this record was written
+
+On r24's routed netlist the workload runs took 3,126 to 3,434 s alone, so
+the time-out is the bench's limit against a run slowed by the load beside
+it. It stays a listed miss: no run of it at the default limit has passed on
+r28's netlist.
 
 Weaknesses
 ----------

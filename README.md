@@ -56,9 +56,9 @@ closed on r28: scan shift through all 80 chains, the four-state reset
 check, the idle ratio (11.6%), the SLVT share, clk_det skew and both clk_smp
 limits, the two throughput goals (2.000 and 2.219 passes per sector), the
 outline, and the lockstep check on the routed netlist (16 of 16 runs). The
-own gate-level bench (`make gate-bench`) was still running on r28's
-routed netlist when this was written: 24 of its 36 runs had finished, and
-all 24 pass (see the table). The ECO routes before the trunk stage still read the trunk
+own gate-level bench (`make gate-bench`) passes 35 of its 36 runs on
+r28's routed netlist; one workload run stopped on the bench's time-out and
+the closed-gate workload run had not finished (see the table). The ECO routes before the trunk stage still read the trunk
 at the layer's width, and the first ECO round's route (`flow/eco_route.tcl`)
 still calls the router again in the same process after a stop on a pin
 without an access point, which the second and third rounds no longer do.
@@ -91,7 +91,7 @@ placement or global-route parasitics.
 | pool passes per sector (`bench_pool_passes_per_sector`) | at least 1.7 | 2.219 | bench, workload | met |
 | testbench runs on RTL | all pass | 12 of 12, and the shift run on the RTL alone | bench | met |
 | testbench runs at gate level | all pass | 24 of 24 on the routed netlist of r28 (sign-off gatesim) | r28, sign-off | met |
-| gate-level bench from random states and from closed gates (R16, R23) | all pass | on r28's routed netlist 24 of the 36 runs (12 bench runs from seed 1, seed 2 and closed gates) finished and pass: ingress, apb, reset_det, idle, backpressure, testmode and reset_apb from all three starts, detect from both seeds and later from seed 1; detect from closed gates, evict, reset_smp, workload and the other two later runs had not finished; 36 of 36 on the synthesized netlist of 25402c6, and on r24's routed netlist of the RTL before 25402c6 | r28, r26, own, `make gate-bench` | met on the synthesized netlist; 24 of 36 on the routed one |
+| gate-level bench from random states and from closed gates (R16, R23) | all pass | on r28's routed netlist 35 of the 36 runs (12 bench runs from seed 1, seed 2 and closed gates) pass: every run but workload, and workload from seed 1 (3,513 s, run with a 7,200 s limit); workload from seed 2 passes in 3,470 s, and from closed gates had not finished when this was written; an earlier workload run from seed 1 at the bench's default limit stopped on its 3,600 s time-out, beside other runs, and stays a listed miss; 36 of 36 on the synthesized netlist of 25402c6, and on r24's routed netlist of the RTL before 25402c6 | r28, r26, own, `make gate-bench` | 35 of 36 on the routed netlist, one time-out listed |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 by the RTL bench alone (90% and 95%, above the release bars of 85% and 70%), the three survivors of `signoff/pending` | r28, sign-off; bench | met |
 | RTL coverage, lines and branches | 90%, 90% | 100.0%, 99.9% | bench | met |
 | die area (`die_area_um2`) | at most 155,000 um2 | 149,465 um2 (489.024 x 305.640 um) | r19 | met |
